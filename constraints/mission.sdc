@@ -112,3 +112,15 @@ foreach receive_clock {sb_rx_clk nb_rx_clk dram_rclk} {
     # Asynchronous crossings have no hold relation
     set_false_path -hold -from $core_clocks -to [get_clocks $receive_clock]
 }
+
+# Scan chains pass from one receive domain to another through lockup latches.
+# Those paths carry data only in shift, where shift.sdc times them on one clock;
+# in this mode the receive clocks are asynchronous to each other, so bound those
+# paths like the other crossings.
+foreach {launch_clock capture_clock} {sb_rx_clk nb_rx_clk sb_rx_clk dram_rclk nb_rx_clk sb_rx_clk
+                                      nb_rx_clk dram_rclk dram_rclk sb_rx_clk dram_rclk nb_rx_clk} {
+    # Bound the crossing between two receive domains
+    set_max_delay 7.27 -ignore_clock_latency -from [get_clocks $launch_clock] -to [get_clocks $capture_clock]
+    # Asynchronous crossings have no hold relation
+    set_false_path -hold -from [get_clocks $launch_clock] -to [get_clocks $capture_clock]
+}

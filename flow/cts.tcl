@@ -116,11 +116,15 @@ detailed_placement
 
 # Build the trees of core_clk and the receive clocks.
 # The fanout limit of 8 binds the clock nets too, so leaves are clusters of at most 8 sinks.
+# The tree builder's own balancing of registers against the clock gates on one
+# net put a chain of 14 buf_16 on half_clk (3.9 ns at its registers), and
+# buffers every 100 um added a level to each gated tree: without the first and
+# with 250 um the latest sink came 0.55 ns earlier at the same median.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none
+    -distance_between_buffers 250 -no_insertion_delay -apply_ndr none
 
 # Drive the 0.7 mm from the ref_clk pad to the core from one buffer at the core's
 # edge. The pad alone gives a slow edge at the root buffer in the core's centre.
@@ -144,6 +148,25 @@ foreach inst [$block getInsts] {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clkbuf_gate_[$inst getId]
 }
+
+# Move each clock gate that drives a single buffer right beside that buffer.
+# The tree builder put the root buffer of a gated tree up to 100 um from its
+# gate, and the weak gate took 0.38 ns to drive that wire; the parent tree's
+# buffer drives the gate's input instead. This took the gated sinks of
+# south_clk from 3.60 to 3.34 ns.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match "sg13g2_*lgcp_1" [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    if {[llength $loads] != 1} continue
+    set load_inst [[lindex $loads 0] getInst]
+    if {![string match "sg13g2_buf_*" [[$load_inst getMaster] getName]]} continue
+    lassign [$load_inst getLocation] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+    incr moved
+}
+puts "Moved $moved clock gates beside the buffer that each drives"
 detailed_placement
 write_db $flow_dir/4_1_cts.odb
 
@@ -236,10 +259,13 @@ proc clock_branch {net} {
 }
 
 # Delay the early branches of the core clock towards the gated ones. Registers
-# behind one or two weak clock gates see 1.0 to 1.4 ns more latency than the
-# ungated ones and the gates that hang on the root, which hold repair had paid
-# for with 2,360 delay cells. Each lifted branch gets delay cells ahead of a
-# buf_8 that keeps the edge at its registers sharp.
+# behind two levels of weak clock gates see up to 1.5 ns more latency than the
+# ungated ones and the gates that hang on the root. Lifted only to the median,
+# the rest cost hold repair on the reset trees, whose delay cells then broke
+# recovery at the falling-edge dividers (-1.29 ns). The latest sinks set the
+# insertion anyway, so the early branches are lifted to the 80th percentile.
+# Each lifted branch gets delay cells ahead of a buf_8 that keeps the edge at
+# its registers sharp.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -256,10 +282,10 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set arrivals [lsort -real $arrivals]
-set lift_target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 0.3}]
-set lift_below [expr {$lift_target - 0.2}]
+set lift_target [expr {[lindex $arrivals [expr {[llength $arrivals] * 4 / 5}]] - 0.1}]
+set lift_below [expr {$lift_target - 0.15}]
 puts [format "Core clock latency %.3f to %.3f ns, median %.3f ns; lifting branches below %.3f ns to %.3f ns" \
-    [lindex $arrivals 0] [lindex $arrivals end] [expr {$lift_target + 0.3}] $lift_below $lift_target]
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]] $lift_below $lift_target]
 set early_nets {}
 clock_branch [[[$block findInst u_pad_ref_clk] findITerm p2c] getNet]
 puts "[llength $early_nets] early branches"
@@ -321,7 +347,13 @@ report_corners $flow_dir/reports/cts_tree.txt
 
 # Repair setup, then hold with a margin at the fast corner.
 # The dram_dq read window cannot be met with the board model of the sign-off
-# limits, so setup repair gives up on those endpoints after its passes.
+# limits, and the outputs timed against the forwarded clocks read too
+# pessimistic with both corners loaded; left in, both took every pass of the
+# repair and left register paths at -0.73 ns. They are judged one corner at a
+# time in the report step.
+set forwarded_outputs [get_ports {sb_tx_data* nb_tx_data* dram_cke dram_cs_n* dram_ras_n dram_cas_n dram_we_n dram_ba* dram_addr* dram_dqm dram_dq*}]
+set_false_path -setup -from [get_ports dram_dq*]
+set_false_path -setup -to $forwarded_outputs
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 
 # Leave the outputs timed against the forwarded clocks out of hold repair. With
@@ -330,6 +362,13 @@ repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 # one corner does not. These ports are judged one corner at a time.
 set forwarded_outputs [get_ports {sb_tx_data* nb_tx_data* dram_cke dram_cs_n* dram_ras_n dram_cas_n dram_we_n dram_ba* dram_addr* dram_dqm dram_dq*}]
 set_false_path -hold -to $forwarded_outputs
+# half_clk, a generated clock, gets the same mixed latency: the session saw hold
+# at -0.61 ns into the transmit registers where the fast corner alone reads
+# +0.41 ns, and the delay cells that repair put there broke setup by 0.92 ns.
+# Its paths get hold repair in a session with the fast corner alone
+# (flow/cts_test.tcl).
+set_false_path -hold -to [get_clocks half_clk]
+set_false_path -hold -from [get_clocks half_clk]
 
 # Repair hold with the small delay cells only. The largest one adds 0.7 to 1.1 ns
 # at the slow corner and broke setup on paths that share a hold-critical stage.
@@ -338,6 +377,10 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 20 -
 repair_timing -setup -repair_tns 100 -max_passes 5 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 20 -verbose
 unset_path_exceptions -hold -to $forwarded_outputs
+unset_path_exceptions -hold -to [get_clocks half_clk]
+unset_path_exceptions -hold -from [get_clocks half_clk]
+unset_path_exceptions -setup -from [get_ports dram_dq*]
+unset_path_exceptions -setup -to $forwarded_outputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -352,5 +395,5 @@ check_constraints $flow_dir/reports/cts_check_setup.txt
 check_macros
 check_supplies
 
-# Hold in scan shift is repaired in a session of its own, flow/cts_shift.tcl
+# Hold in scan shift and in BIST is repaired in sessions of their own, flow/cts_test.tcl
 write_db $flow_dir/4_2_cts_func.odb

@@ -77,9 +77,16 @@ route: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.gds
 final-reports: $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=$(FLOW_REPORTS)/final_$(mode)_%_summary.txt))
 
-$(FLOW_DIR)/4_cts.odb: flow/cts.tcl flow/cts_shift.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/4_cts.odb: flow/cts.tcl flow/cts_test.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/3_place.odb
 	$(PIN) $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
-	$(PIN) $(OPENROAD) flow/cts_shift.tcl > $(FLOW_DIR)/cts_shift.log 2>&1 || (tail -20 $(FLOW_DIR)/cts_shift.log; exit 1)
+	HOLD_MODE=shift HOLD_FROM=4_2_cts_func HOLD_TO=4_3_cts_shift $(PIN) $(OPENROAD) flow/cts_test.tcl \
+	    > $(FLOW_DIR)/cts_shift.log 2>&1 || (tail -20 $(FLOW_DIR)/cts_shift.log; exit 1)
+	HOLD_MODE=bist HOLD_FROM=4_3_cts_shift HOLD_TO=4_4_cts_bist $(PIN) $(OPENROAD) flow/cts_test.tcl \
+	    > $(FLOW_DIR)/cts_bist.log 2>&1 || (tail -20 $(FLOW_DIR)/cts_bist.log; exit 1)
+	HOLD_MODE=func HOLD_CORNERS=fast HOLD_FROM=4_4_cts_bist HOLD_TO=4_5_cts_half $(PIN) $(OPENROAD) flow/cts_test.tcl \
+	    > $(FLOW_DIR)/cts_func_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/cts_func_fast.log; exit 1)
+	HOLD_MODE=bist HOLD_CORNERS=fast HOLD_FROM=4_5_cts_half HOLD_TO=4_cts $(PIN) $(OPENROAD) flow/cts_test.tcl \
+	    > $(FLOW_DIR)/cts_bist_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/cts_bist_fast.log; exit 1)
 
 $(FLOW_DIR)/5_route.odb: flow/route.tcl flow/droute.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/4_cts.odb
 	$(PIN) $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)

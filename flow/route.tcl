@@ -29,15 +29,24 @@ proc overflow_of {log} {
 }
 
 # Return the worst setup slack at the slow corner, leaving out the dram_dq read
-# paths, whose board model cannot be met (runs/place_repair.rst), and the output
-# ports. With both corners loaded the forwarded clocks mix the corners' latencies
-# (1.6 ns too pessimistic at global route), so the ports are judged in the report
-# step with one corner loaded.
+# paths, whose board model cannot be met (runs/place_repair.rst), the output
+# ports and the paths to or from half_clk. With both corners loaded the
+# forwarded clocks and half_clk mix the corners' latencies (1.6 ns too
+# pessimistic on the ports, and -1.71 against -0.75 ns into half_clk at global
+# route), so those are judged in the report step with one corner loaded.
 proc judged_setup {} {
-    foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
         set start [get_full_name [get_property $path startpoint]]
         set end [get_property $path endpoint]
         if {[string match "dram_dq*" $start] || [llength [get_ports -quiet [get_full_name $end]]] > 0} continue
+        set clocks {}
+        foreach side {startpoint_clock endpoint_clock} {
+            set clock [get_property $path $side]
+            if {$clock ne ""} {
+                lappend clocks [get_name $clock]
+            }
+        }
+        if {"half_clk" in $clocks} continue
         return [get_property $path slack]
     }
     return 0.0
@@ -75,9 +84,15 @@ unset_path_exceptions -setup -to $forwarded_outputs
 # inputs, whose setup fails, leave hold repair no room but cost minutes a pass.
 set_false_path -hold -to $forwarded_outputs
 set_false_path -hold -from [get_ports dram_dq*]
+# The same holds for half_clk, whose paths had their hold repaired with the
+# fast corner alone after the clock tree (flow/cts_test.tcl)
+set_false_path -hold -to [get_clocks half_clk]
+set_false_path -hold -from [get_clocks half_clk]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -max_buffer_percent 10 -verbose
 unset_path_exceptions -hold -to $forwarded_outputs
 unset_path_exceptions -hold -from [get_ports dram_dq*]
+unset_path_exceptions -hold -to [get_clocks half_clk]
+unset_path_exceptions -hold -from [get_clocks half_clk]
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt -verbose

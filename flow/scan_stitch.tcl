@@ -101,9 +101,11 @@ foreach name $flops {
 set followers [dict values $second_stage]
 puts "  [dict size $second_stage] synchronizer stages kept in pairs"
 
-# Rank domains in chain order. Falling-edge flops lead, because a rising-edge
-# flop ahead of one would pass it its own bit; the core domain ends each chain
-# at its lane's output register.
+# Rank domains in chain order after each chain's receive-domain head.
+# Falling-edge flops come first: each takes the bit of the rising-edge flop
+# ahead of it half a cycle later, so it adds no shift cycle (the flush bench
+# allows for that), and placed early they cost the fewest captured bits. The
+# core domain ends each chain at its lane's output register.
 proc domain_rank {name} {
     global flop_domain flop_inverted core_domain
     set domain [dict get $flop_domain $name]
@@ -141,10 +143,46 @@ foreach chain $chains {
     lappend tails $tail
 }
 
-# Split the flops between the sides, receive domains by their lanes and the rest by x
+# Each chain starts on a flop of its lane's own receive domain, nearest to the
+# lane's input pad, so that the scan-in reaches a flop of the clock that the
+# lane's input delay counts from. Synchronizer stages do not start a chain.
+proc receive_side {name} {
+    global flop_domain flop_inverted
+    if {[dict get $flop_inverted $name]} {
+        return ""
+    }
+    switch -glob [dict get $flop_domain $name] {
+        *sb_clock_mux* { return west }
+        *nb_clock_mux* { return east }
+    }
+    return ""
+}
+set heads {}
+foreach chain $chains index {0 1 2 3 4 5 6 7} {
+    lassign $chain in_pad out_pad side
+    lassign [[[ord::get_db_block] findInst $in_pad] getLocation] pad_x pad_y
+    set best ""
+    set best_distance 0
+    foreach name $flops {
+        if {[receive_side $name] ne $side || $name in $heads || $name in $tails} continue
+        if {[dict exists $second_stage $name] || $name in $followers} continue
+        set distance [expr {abs([dict get $flop_x $name] - $pad_x) + abs([dict get $flop_y $name] - $pad_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no $side receive-domain flop left to start chain $index"
+    }
+    lappend heads $best
+}
+
+# Split the other flops between the sides, receive domains by their lanes and
+# the rest by x
 set units {}
 foreach name $flops {
-    if {$name in $followers || $name in $tails} continue
+    if {$name in $followers || $name in $tails || $name in $heads} continue
     set members [list $name]
     if {[dict exists $second_stage $name]} {
         lappend members [dict get $second_stage $name]
@@ -154,8 +192,8 @@ foreach name $flops {
 set units [lsort -real -index 0 $units]
 set west_units {}
 set east_units {}
-set west_count 4
-set east_count 4
+set west_count 8
+set east_count 8
 set free_units {}
 foreach unit $units {
     set name [lindex $unit 1 0]
@@ -206,13 +244,13 @@ proc order_units {units} {
     return $ordered
 }
 
-# Cut each side into four chains of equal length, tails included
+# Cut each side into four chains of equal length, heads and tails included
 set chain_flops {}
 foreach side {west east} first {0 4} {
     set side_units [order_units [set ${side}_units]]
     set side_count [set ${side}_count]
     set index $first
-    set members {}
+    set members [list [lindex $heads $index]]
     set done 0
     foreach unit $side_units {
         lappend members {*}[lindex $unit 1]
@@ -222,7 +260,7 @@ foreach side {west east} first {0 4} {
             dict set chain_flops $index $members
             incr done [llength $members]
             incr index
-            set members {}
+            set members [list [lindex $heads $index]]
         }
     }
     lappend members [lindex $tails $index]
@@ -251,10 +289,10 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
         if {$previous ne ""} {
             set previous_inst [$block findInst $previous]
             set change [expr {[dict get $flop_domain $previous] ne [dict get $flop_domain $name]}]
-            if {[dict get $flop_inverted $name] && ![dict get $flop_inverted $previous]} {
-                error "chain $index puts falling-edge flop $name after $previous"
-            }
-            if {$change && ![dict get $flop_inverted $previous]} {
+            # A falling-edge flop after a rising-edge one takes its bit half a
+            # cycle later and needs no latch; a rising-edge flop of another
+            # domain after a rising-edge one gets a lockup latch
+            if {$change && ![dict get $flop_inverted $previous] && ![dict get $flop_inverted $name]} {
                 set latch [odb::dbInst_create $block $latch_master scan_lockup_${index}_$latches]
                 set latch_net [odb::dbNet_create $block scan_lockup_${index}_${latches}_q]
                 [$latch findITerm D] connect $source_net
@@ -272,7 +310,7 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
         set scan_in [$inst findITerm SCD]
         $scan_in disconnect
         $scan_in connect $source_net
-        puts $order "$index $position $name"
+        puts $order "$index $position $name [expr {[dict get $flop_inverted $name] ? {falling} : {rising}}]"
         incr falling [dict get $flop_inverted $name]
         incr position
         set source_net [[$inst findITerm Q] getNet]

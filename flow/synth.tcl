@@ -63,8 +63,14 @@ synth -top amb_chip -run :fine
 opt -purge
 synth -top amb_chip -run fine:check
 
-# Gate register banks of eight bits or more
-clockgate -pos sg13g2_lgcp_1 GATE:CLK:GCLK -min_net_size 8
+# Gate register banks of eight bits or more, except the registers on pin_clk
+# in dram_io and on init_clk in dram_sched. Their unit gates sit below the
+# half_clk and sched_clk branch gates, so a bank gate there made a third gating
+# level, and those registers were the latest sinks of the core clock (3.69 and
+# 3.50 ns against the 3.5 ns insertion limit). Leaving out every register on a
+# unit's own gate cost 1,526 cells for no other late sink.
+yosys {select -set unit_gated dram_io$*/w:pin_clk dram_sched$*/w:init_clk %u %co1:+[C] w:* %d}
+yosys {clockgate -pos sg13g2_lgcp_1 GATE:CLK:GCLK -min_net_size 8 * @unit_gated %d}
 
 # Map flops and logic
 dfflibmap -liberty $cell_lib {*}$dont_use_args

@@ -64,7 +64,7 @@ module scan_flush_tb;
   // Return the bit that position holds in a cycle, or 1'bx before the pattern arrives
   function automatic logic expected(int chain, int cycle, int position);
     int source;
-    source = cycle - position - LEAD[chain];
+    source = cycle - DELAY[chain][position];
     return source >= 0 ? pattern[chain][source] : 1'bx;
   endfunction
 

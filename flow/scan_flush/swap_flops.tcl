@@ -8,7 +8,7 @@ set position $::env(SCAN_FLUSH_SWAP)
 set names {}
 set handle [open $::env(SCAN_ORDER)]
 foreach line [split [read $handle] "\n"] {
-    if {[llength $line] == 3 && [lindex $line 0] == $chain} {
+    if {[llength $line] == 4 && [lindex $line 0] == $chain} {
         set offset [expr {[lindex $line 1] - $position}]
         if {$offset >= 0 && $offset < 3} {
             lappend names [lindex $line 2]
