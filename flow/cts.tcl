@@ -167,6 +167,18 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "Moved $moved clock gates beside the buffer that each drives"
+
+# Drive each forwarded clock's pad from a buf_16 beside its divider flop. The
+# flop alone drove 0.27 pF of wire to the pad with a 1.7 ns edge, which put the
+# clock 0.7 ns ahead of its data at the pin instead of about 3 ns, and missed
+# the output hold of nb_tx_data by 0.20 ns at global route.
+foreach port {sb_tx_clk nb_tx_clk dram_clk} {
+    set c2p [[$block findInst u_pad_$port] findITerm c2p]
+    lassign [[[[$c2p getNet] getFirstOutput] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [sta_pins [list $c2p]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name fwdbuf_$port -net_name fwdbuf_$port
+}
 detailed_placement
 write_db $flow_dir/4_1_cts.odb
 
