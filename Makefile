@@ -27,9 +27,10 @@ test: ci
 
 # the whole design from a clean checkout to GDS, then sign-off and the project's checks;
 # every step runs, and the target fails if any of them failed
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k bench insertion scan-flush project-checks || status=1; \
 	$(MAKE) scan-ir SCAN_IR_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) power-budget POWER_ODB=build/flow/6_final.odb POWER_DIR=build/power_final \

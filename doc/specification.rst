@@ -808,11 +808,17 @@ Each chain ends on the transmit register that drives its lane's output pad.
 No multiplexer is added, and the link outputs keep their delay against the
 forwarded clock. The last flop of a chain is therefore a ``half_clk``
 register, never a synchronizer stage. The chains are stitched after global
-placement. Within each half the flops are ordered by clock domain, with the
-falling-edge flops first, then the receive domain, the return domain, and the
-core domain last. A lockup latch (``sg13g2_dllrq_1``, on the launching
-flop's clock) is placed wherever a chain changes domain, and each
-synchronizer's second stage directly follows its first.
+placement. Each chain starts on the flop of its lane's receive domain that is
+nearest to its scan-in pad, so that the scan-in reaches a flop of the clock
+that the lane's input delay counts from; no functional-mode crossing bound
+then applies to a scan-in. Within each half the other flops follow in order
+of clock domain: the falling-edge flops first, then the receive domain, the
+return domain, and the core domain last. A falling-edge flop after a
+rising-edge one takes that flop's bit half a cycle later and adds no shift
+cycle; the flush allows for it. A lockup latch (``sg13g2_dllrq_1``, on the
+launching flop's clock) is placed wherever a chain passes from one
+rising-edge domain to another, and each synchronizer's second stage directly
+follows its first.
 
 The placed design has 2,965 scan flops in chains of 370 (chains 1, 3 and 6)
 and 371 flops, three lockup latches (two in chain 0, one in chain 4) and 71
@@ -915,7 +921,11 @@ slower falling delay (about 0.8 ns), about 2.6 ns in all.
 Clock gating has three levels. Branch gates at the root clock the north band,
 the south band and the scheduler area. Each unit gates its own registers on
 their work, and synthesis adds a register-bank gate on every load enable of
-eight bits or more. Every FIFO entry has its own gate, opened by its write,
+eight bits or more, except below the ``dram_io`` pin gate and the
+``dram_sched`` initialization gate: those unit gates already sit below a
+branch gate (``half_clk`` and the scheduler gate), and a bank gate there was a
+third level whose registers came out the latest sinks of the tree, over
+3.5 ns. Their load enables are multiplexers instead. Every FIFO entry has its own gate, opened by its write,
 and so has every entry of the framer's release list and completion table.
 Macro clocks are gated by their enables.
 

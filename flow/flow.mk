@@ -70,10 +70,11 @@ FINAL_MODES := func bist shift
 FINAL_CORNERS := slow fast
 export THREADS INSERTION_LIMIT
 
-.PHONY: cts route final insertion final-reports
+.PHONY: cts route eco final insertion final-reports
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 final-reports: $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=$(FLOW_REPORTS)/final_$(mode)_%_summary.txt))
 
@@ -96,7 +97,12 @@ $(FLOW_DIR)/5_route.odb: flow/route.tcl flow/droute.tcl flow/setup.tcl flow/chec
 route-resume: flow/route_resume.tcl flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
 	$(PIN) $(OPENROAD) flow/route_resume.tcl > $(FLOW_DIR)/route_resume.log 2>&1 || (tail -20 $(FLOW_DIR)/route_resume.log; exit 1)
 
-$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_route.odb
+# Timing ECO on the routed database, timed on its extracted wires
+$(FLOW_DIR)/5_eco.odb: flow/eco.tcl flow/eco_extract.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/5_route.odb
+	$(PIN) $(OPENROAD) flow/eco_extract.tcl > $(FLOW_DIR)/eco_extract.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_extract.log; exit 1)
+	$(PIN) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+
+$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco.odb
 	$(PIN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
 
 # Core clock insertion at the slow corner, against INSERTION_LIMIT in ns

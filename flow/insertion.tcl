@@ -8,9 +8,14 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extract a routed database, estimate a placed one
+# Extract a routed database, estimate a placed one. Extraction fills the
+# database alone; the timer takes the parasitics only from a SPEF, and without
+# one it timed every wire as zero.
 if {[regexp {/[56]_[^/]*$} $database]} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    set spef [file rootname $database]_insertion.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

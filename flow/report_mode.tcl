@@ -15,8 +15,13 @@ source $platform/setRC.tcl
 if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
 }
+# The timer takes extracted parasitics only from a SPEF; without one it timed
+# every wire as zero
 if {$stage in {route final}} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    set spef $flow_dir/reports/${stage}_${mode}_$timing_corners.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

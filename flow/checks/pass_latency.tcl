@@ -69,8 +69,13 @@ if {[string match "3_*" [file tail $database]]} {
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+# The timer takes extracted parasitics only from a SPEF; without one it timed
+# every wire as zero
 if {[regexp {/[56]_[^/]*$} $database]} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    set spef [file rootname $database]_pass_latency.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
