@@ -74,7 +74,7 @@ export THREADS INSERTION_LIMIT
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_eco.odb
+eco: $(FLOW_DIR)/5_eco_hold.odb
 final: $(FLOW_DIR)/6_final.gds
 final-reports: $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=$(FLOW_REPORTS)/final_$(mode)_%_summary.txt))
 
@@ -102,7 +102,18 @@ $(FLOW_DIR)/5_eco.odb: flow/eco.tcl flow/eco_extract.tcl flow/setup.tcl flow/che
 	$(PIN) $(OPENROAD) flow/eco_extract.tcl > $(FLOW_DIR)/eco_extract.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_extract.log; exit 1)
 	$(PIN) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
 
-$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco.odb
+# Hold ECO in shift, then on the half_clk paths with the fast corner alone
+$(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl flow/eco_route.tcl flow/extract.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/5_eco.odb
+	EXTRACT_FROM=5_eco EXTRACT_TO=5_eco $(PIN) $(OPENROAD) flow/extract.tcl \
+	    > $(FLOW_DIR)/extract_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_eco.log; exit 1)
+	ECO_MODE=shift ECO_FROM=5_eco ECO_TO=5_eco_shift $(PIN) $(OPENROAD) flow/eco_hold.tcl \
+	    > $(FLOW_DIR)/eco_shift.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_shift.log; exit 1)
+	EXTRACT_FROM=5_eco_shift EXTRACT_TO=5_eco_shift $(PIN) $(OPENROAD) flow/extract.tcl \
+	    > $(FLOW_DIR)/extract_eco_shift.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_eco_shift.log; exit 1)
+	ECO_MODE=func ECO_CORNERS=fast ECO_FROM=5_eco_shift ECO_TO=5_eco_hold $(PIN) $(OPENROAD) flow/eco_hold.tcl \
+	    > $(FLOW_DIR)/eco_func_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_func_fast.log; exit 1)
+
+$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_hold.odb
 	$(PIN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
 
 # Core clock insertion at the slow corner, against INSERTION_LIMIT in ns
