@@ -74,7 +74,7 @@ export THREADS INSERTION_LIMIT
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_eco_hold.odb
+eco: $(FLOW_DIR)/5_eco_fix.odb
 final: $(FLOW_DIR)/6_final.gds
 final-reports: $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=$(FLOW_REPORTS)/final_$(mode)_%_summary.txt))
 
@@ -113,7 +113,14 @@ $(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl flow/eco_route.tcl flow/extract.tc
 	ECO_MODE=func ECO_CORNERS=fast ECO_FROM=5_eco_shift ECO_TO=5_eco_hold $(PIN) $(OPENROAD) flow/eco_hold.tcl \
 	    > $(FLOW_DIR)/eco_func_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_func_fast.log; exit 1)
 
-$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_hold.odb
+# Last ECO: divider resets, far clock loads, half_clk port registers
+$(FLOW_DIR)/5_eco_fix.odb: flow/eco_fix.tcl flow/eco_route.tcl flow/extract.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/5_eco_hold.odb
+	EXTRACT_FROM=5_eco_hold EXTRACT_TO=5_eco_hold $(PIN) $(OPENROAD) flow/extract.tcl \
+	    > $(FLOW_DIR)/extract_eco_hold.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_eco_hold.log; exit 1)
+	ECO_FROM=5_eco_hold ECO_TO=5_eco_fix $(PIN) $(OPENROAD) flow/eco_fix.tcl \
+	    > $(FLOW_DIR)/eco_fix.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_fix.log; exit 1)
+
+$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_fix.odb
 	$(PIN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
 
 # Core clock insertion at the slow corner, against INSERTION_LIMIT in ns
