@@ -9,8 +9,9 @@
 #     stood 465 um from all of its loads: such loads get a buffer among them;
 #   - six half_clk port registers 0.55 ns ahead of the mean (limit 0.5 ns):
 #     the early ones get more delay on their clock pins.
-# Then setup and hold are repaired again in func, and only the changed nets
-# are routed again.
+# Then setup and hold are repaired again in func, with a hold margin of 0.1 ns
+# for sign-off's minimum and maximum RC, and only the changed nets are routed
+# again.
 set timing_corners {slow fast}
 source flow/setup.tcl
 source flow/checks.tcl
@@ -74,8 +75,11 @@ proc tree_root {net} {
     }
 }
 
-# Hang the reset pins of the falling-edge flops on their reset tree's root
+# Hang the reset pins of the falling-edge flops on their reset tree's root,
+# behind a buffer of their own where the root would then drive more than 8
+# loads (the kit's fanout limit; sign-off found 10)
 set rewired 0
+set moved_pins {}
 foreach inst [$block getInsts] {
     if {![string match "sg13g2_sdfrbpq_*" [[$inst getMaster] getName]]} continue
     set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -90,6 +94,7 @@ foreach inst [$block getInsts] {
     }
     $reset_pin disconnect
     $reset_pin connect $root
+    dict lappend moved_pins [$root getName] $reset_pin
     puts "ECO fix: [$inst getName]/RESET_B now on [$root getName]"
     incr rewired
 }
@@ -125,6 +130,14 @@ foreach net [$block getNets] {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
         -location $location -buffer_name ecofix_rep_$repeaters -net_name ecofix_rep_$repeaters
     incr repeaters
+}
+dict for {root_name pins} $moved_pins {
+    set root [$block findNet $root_name]
+    if {[llength [$root getITerms]] - 1 <= 8} continue
+    lassign [[[$root getFirstOutput] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $pins {get_pins "[[$iterm getInst] getName]/RESET_B"}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ecofix_reset -net_name ecofix_reset
 }
 puts "ECO fix: $rewired reset pins on their tree's root, $repeaters clock repeaters"
 
@@ -176,7 +189,7 @@ set_false_path -hold -from [get_ports dram_dq*]
 set_false_path -hold -to $forwarded_outputs
 set_false_path -hold -to [get_clocks half_clk]
 set_false_path -hold -from [get_clocks half_clk]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -max_buffer_percent 5 -verbose
 
 set violations [eco_route_changed $before fix]
 check_supplies

@@ -45,7 +45,10 @@ report_corners $flow_dir/reports/eco_${eco_name}_before.txt
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5 -verbose
+# The SPEF is at nominal RC, and sign-off times the slow corner at maximum and
+# the fast one at minimum RC: a margin of 0.05 ns left a shift input 0.041 ns
+# short at the slow corner, so the margin is 0.1 ns
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -max_buffer_percent 5 -verbose
 set violations [eco_route_changed $before $eco_name]
 check_supplies
 write_db $flow_dir/$::env(ECO_TO).odb
