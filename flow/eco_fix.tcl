@@ -8,7 +8,9 @@
 #   - a 181 ps edge at the typical corner on a sched_clk leaf whose buffer
 #     stood 465 um from all of its loads: such loads get a buffer among them;
 #   - six half_clk port registers 0.55 ns ahead of the mean (limit 0.5 ns):
-#     the early ones get more delay on their clock pins.
+#     the early ones get more delay on their clock pins;
+#   - then a 152.5 ps edge on a cmd_queue leaf: weak clock buffers with a slow
+#     edge at any load become buf_16.
 # Then setup and hold are repaired again in func, with a hold margin of 0.1 ns
 # for sign-off's minimum and maximum RC, and only the changed nets are routed
 # again.
@@ -140,6 +142,28 @@ dict for {root_name pins} $moved_pins {
         -buffer_name ecofix_reset -net_name ecofix_reset
 }
 puts "ECO fix: $rewired reset pins on their tree's root, $repeaters clock repeaters"
+
+# Upsize the buffers that drive a clock pin with an edge over 0.19 ns at the
+# slow corner; sign-off's limit is 150 ps at the typical corner, where a
+# cmd_queue leaf reached 152.5 ps after the first ECOs
+worst_slack -max
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact {sg13g2_buf_4 sg13g2_buf_8} [[[$driver getInst] getMaster] getName]] < 0} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > 0.19} {
+        replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_16
+        incr upsized
+    }
+}
+puts "ECO fix: $upsized clock buffers upsized to buf_16"
 
 # Delay the half_clk port registers that are still more than 0.3 ns ahead of
 # the mean
