@@ -820,15 +820,15 @@ launching flop's clock) is placed wherever a chain passes from one
 rising-edge domain to another, and each synchronizer's second stage directly
 follows its first.
 
-The placed design has 2,965 scan flops in chains of 370 (chains 1, 3 and 6)
-and 371 flops, three lockup latches (two in chain 0, one in chain 4) and 71
+The design has 2,965 scan flops in chains of 370 (chains 1, 3 and 6) and 371
+flops, nine lockup latches (two in chain 0, one in each other chain) and 51
 replaced register-bank gates. The scan flush (``make scan-flush``) simulates
 the gate netlist with ``test_mode``, ``scan_en`` and ``rst_n`` high and
 shifts a pseudo-random pattern through all eight chains at 50 ns for 758
 cycles. It checks every scan-out bit once the chain is full, and every flop's
-state against its place in its chain over the last 16 cycles. On the placed
-netlist it passes 53,504 checks, and with two neighbouring flops of chain 0
-swapped it fails. The flush of the final netlist has not been run.
+state against its place in its chain over the last 16 cycles, with the shift
+delay of each flop taken from the chain order. On the final netlist it passes
+53,504 checks, and with two neighbouring flops of chain 0 swapped it fails.
 
 Resets
 ------
@@ -994,13 +994,13 @@ the input window and the start decision falls at its latest.
      - 8.9
    * - output, from the ``half_clk`` edge at the ``ref_clk`` pad to the data
        pins: clock pad, clock tree, clock to Q and output pad into 5 pF
-       (5.96 ns)
-     - 0.82
+       (7.42 ns northbound, run ``release``)
+     - 1.02
    * - receive clock at the capture flops later than the core clock at the
-       synchronizers (0.19 ns southbound, 0.08 ns northbound)
-     - 0.03
+       synchronizers (0.78 ns northbound, run ``release``), counted whole
+     - 1
    * - total
-     - 9.75
+     - 10.9
 
 The start decision can fall anywhere in a window of one UI, so the RTL figure
 lies between 6.9 and 8.9 cycles and keeps its value until the next training.
@@ -1030,25 +1030,29 @@ edge sets when a UI enters the chip.
      - margin to 10
    * - southbound
      - 6.94
-     - 0.82
+     - 1.00
      - 1
-     - 8.76
-     - 1.24
+     - 8.94
+     - 1.06
    * - northbound
      - 8.03
-     - 0.82
+     - 1.02
      - 1
-     - 9.85
-     - 0.15
+     - 10.05
+     - -0.05
 
-The figures are in core cycles. They come from the routed database of the RTL
-at commit ``74a3ee3`` and from the ``workload`` run on the commit that added
-the top-level testbench. The limit is met, but northbound only by 0.15 cycles
-(1.1 ns). A training whose start decision falls late in its window gives up
-to 8.9 cycles in the testbench, and the check would then report 10.7 and
-fail. The chip itself then takes 9.75 cycles by the table above, because the
-worst RTL figure already assumes the latest synchronizer sample, so the
-margin of the design is about 0.25 cycles in either direction.
+The figures are in core cycles. They come from the final database of run
+``release`` (runs/final_2.rst), timed on its extracted wires, and from the
+``workload`` run of the testbench. Northbound misses the limit by 0.05 cycles
+(0.36 ns). Two things set it: the receive clock reaches the capture flops
+0.78 ns after the core clock reaches the earliest synchronizer, so a whole
+cycle is counted, and the delay cells that keep the transmit registers within
+0.5 ns of the other ``half_clk`` port registers add about 0.3 ns of output
+delay. The first figures of this check, 8.76 and 9.85 cycles on an earlier
+routed database, were timed without wire parasitics (the check then read no
+SPEF) and are void. A training whose start decision falls late in its window
+gives up to 8.9 cycles in the testbench, and the chip then takes 10.9 cycles
+by the table above.
 
 Sizes and margins
 -----------------

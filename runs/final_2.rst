@@ -3,16 +3,18 @@ Full pass of the frozen RTL to GDS and sign-off
 
 This pass takes the frozen RTL (commit 9451a30) from a clean ``build/``
 through ``make signoff``: synthesis, floorplan, scan insertion, placement,
-clock tree, routing, the timing ECO, the GDS with seal ring and fill, the
+clock tree, routing, three timing ECOs, the GDS with seal ring and fill, the
 sign-off command in every mode at the slow, typical and fast corners, and the
-project's own checks. The flow stages ran at commit 16cd151; the ECO stage
-was added at commit 8a7bb15 and ran on the routed database of the same run,
-whose earlier stages it does not change. Every figure below names its run:
+project's own checks. Every figure below names its run:
 
-- ``release_base``: ``make signoff`` at 16cd151 (no ECO stage), sign-off on
-  the routed design as routed.
+- ``release_base``: ``make signoff`` from a clean ``build/`` at commit
+  16cd151, which had no ECO stage; sign-off on the design as routed.
 - ``release``: the same ``build/flow`` continued by ``make signoff
-  SIGNOFF_ARGS=--record`` at the commit that records it, with the ECO stage.
+  SIGNOFF_ARGS=--record`` at commit eff1725. Synthesis, placement, clock
+  tree and routing are those of ``release_base`` (their scripts did not change
+  after 16cd151); the ECO stages, added one at a time as each sign-off showed
+  what was left, ran on its routed database, and the final stage, sign-off and
+  checks ran after them.
 - ``scout``: a run of the same scripts in ``build/flow3`` one stage ahead,
   used to find and try the fixes; its figures are marked as such.
 
@@ -60,16 +62,28 @@ Timing on extracted wires
    had shown -0.11 ns: global route estimates these wires at 0.6 to 0.8 of
    what extraction gives.
 
-Timing ECO
-   ``flow/eco.tcl`` runs on the routed database with the SPEF of
-   ``flow/eco_extract.tcl``. It repairs slew and capacitance with the test
-   inputs free (``scan_shift`` and the ``test_mode`` nets are constant in
-   every mode, so repair had never buffered them, and sign-off measured a
-   139.9 ns edge on 3,135 scan-enable pins), splits clock nets of more than
-   8 loads, buffers clock loads more than 250 um from their driver, puts
-   delay cells on the clocks of early port registers, repairs setup and hold
-   in func, moves only the new and resized cells and routes only their nets
-   again.
+Timing ECOs
+   Three stages run on the routed database, each timed on a SPEF of its
+   input (``flow/eco_extract.tcl``, ``flow/extract.tcl``) and each routing
+   only the nets of new, resized or moved cells:
+
+   ``flow/eco.tcl``
+      repairs slew and capacitance with the test inputs free (``scan_shift``
+      and the ``test_mode`` nets are constant in every mode, so repair had
+      never buffered them, and sign-off measured a 139.9 ns edge on 3,135
+      scan-enable pins), splits clock nets of more than 8 loads, buffers
+      clock loads more than 250 um from their driver, puts delay cells on the
+      clocks of early port registers, and repairs setup and hold in func.
+   ``flow/eco_hold.tcl``
+      repairs hold in shift with both corners loaded, then the half_clk paths
+      in func with the fast corner alone, to a 0.1 ns margin.
+   ``flow/eco_fix.tcl``
+      hangs the reset pins of the falling-edge dividers on the reset tree's
+      root behind a buffer of their own (they had missed recovery by 0.26 ns
+      through hold cells of the shared tree), buffers clock loads that all
+      stand far from their driver, upsizes weak clock buffers with a slow
+      edge, delays the half_clk port registers still 0.3 ns ahead of their
+      mean, and repairs setup and hold in func again.
 
 Results
 -------
@@ -117,11 +131,57 @@ Project checks on the same database: insertion 1.33 to 2.99 ns rising and
 flush passes 53,504 checks on the final netlist; northbound pass-through
 10.01 cycles (limit 10.0), southbound 8.88.
 
-The ECO on the release's routed database (run ``release``) inserted 605
-repair buffers (most of them the ``scan_shift`` and ``test_mode`` trees), 73
-clock buffers, 26 delay cells on port-register clocks and 33 hold buffers,
-resized 25 cells, and routed 970 nets again. On its own extraction, setup in
-func met with +0.113 ns and hold with +0.05 ns.
+The ECO stages on that routed database (run ``release``, commit eff1725):
+
+.. code-block:: text
+
+   eco.tcl       765 new or resized cells (repair buffers, most of them the
+                 scan_shift and test_mode trees; 73 clock buffers; 26 delay
+                 cells on port-register clocks; hold buffers), 970 nets
+                 routed again, 0 violations, 0 antenna nets
+   eco_hold.tcl  shift: 195 new or resized cells, 388 nets, 0 violations;
+                 func, fast corner, half_clk paths: nothing to repair
+   eco_fix.tcl   3 divider resets on the reset root, 20 clock repeaters,
+                 0 clock buffers upsized, 11 delay cells on half_clk port
+                 registers, 99 new or resized cells, 199 nets, 0 violations,
+                 0 antenna nets
+
+Sign-off of the final layout (run ``release``, ``make signoff
+SIGNOFF_ARGS=--record``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN amb_chip (not signed off): 25 passed; open: gatesim, slack,
+   clocks, electrical
+   drc       0 markers            lvs     pass       antenna  pass
+   ir        0.111% (1.33 mV)     routing pass       record   22 figures written
+   slack     setup -4.10 ns (dram_dq); about 23 register endpoints to -0.37 ns
+             at the slow corner in func and bist; hold -0.056 ns (dram_dq),
+             -0.018 ns on 5 scan-data pins at the fast corner, -0.045 ns on 2
+             shift inputs at the slow corner; recovery and removal met
+   clocks    clock-pin slew 138 ps at typical; port skew met on half_clk and
+             the receive clocks, 0.71 ns on dram_rclk (board model)
+   electrical the pads' board loads; 35 pins of weak gates with edges of 2.51
+             to 3.63 ns at the slow corner (limit 2.507)
+   gatesim   final/test=modes fails (below)
+
+The register setup misses come from the difference between the ECOs' timing,
+on a SPEF at nominal RC, and sign-off's, at maximum RC at the slow corner:
+the ECOs saw these paths met with their 0.1 ns margin. The same holds for the
+weak-gate edges.
+
+Project checks on the final database (run ``release``):
+
+.. code-block:: text
+
+   insertion   rising 1.438 to 3.424 ns, falling 2.451 to 2.587 ns, PASS
+   utilization 52.86% at the floorplan, 59.72% after repair, PASS
+   pass        sb 6.94 + 7.30 ns + 1 cycle = 8.94; nb 8.03 + 7.42 ns + 1 cycle
+               = 10.05 cycles, FAIL against 10.0
+   scan flush  8 chains, 53,504 checks, PASS
+   four-state  every output known from cycle 4, PASS
+   scan IR     0.107% VDD, 0.138% VSS, PASS
+   power       idle 4.589 mW, quarter 6.718 mW, workload 11.273 mW (typical corner, extracted): 40.7% and 59.6%, FAIL against 20% and 45%
 
 The gate-level scan-mode run
 ----------------------------
@@ -140,10 +200,13 @@ Not done
 
 - The pass-through check counts the receive capture in whole core cycles
   where the receive clock reaches its capture flops after the core clock
-  reaches the synchronizers. The synchronizer flops are among the earliest
-  core sinks (0.94 ns after the pad), so a whole cycle is added, and the
-  northbound figure ends 0.01 cycles over the limit. Lifting the
-  synchronizers' clock or a check that uses the actual phase would settle
-  it; neither was done in this pass.
-- Power on the final netlist: see the README's table for the run that made
-  each figure.
+  reaches the synchronizers. The synchronizers are among the earliest core
+  sinks (1.13 ns after the pad northbound), so a whole cycle is added, and
+  with the transmit registers delayed for port skew the northbound figure is
+  10.05 cycles. Lifting the synchronizers' clock, or a check that uses the
+  actual phase, would settle it; neither was done in this pass.
+- The ECOs time on nominal RC; repairing on a maximum-RC extraction at the
+  slow corner would close the register setup and slew misses above.
+- The figures of the project's checks on earlier routed databases
+  (insertion 1.28 to 2.45 ns and pass-through 8.76 and 9.85 cycles on
+  route_final) were timed without wire parasitics and are void.

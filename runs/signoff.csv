@@ -1,0 +1,23 @@
+name,figure,value
+amb_chip,bench_full_load_end_ns,138191
+amb_chip,bench_full_load_start_ns,113939
+amb_chip,bench_idle_end_ns,139762
+amb_chip,bench_idle_start_ns,108355
+amb_chip,bench_nb_pass_cycles,8.03
+amb_chip,bench_quarter_end_ns,129293
+amb_chip,bench_quarter_start_ns,108355
+amb_chip,bench_read_return_cycles,24
+amb_chip,bench_sb_pass_cycles,6.94
+amb_chip,cell_area_um2,419070
+amb_chip,core_area_um2,1.99128e+06
+amb_chip,die_area_um2,1.05625e+07
+amb_chip,excepted_endpoints,1480
+amb_chip,exceptions,22
+amb_chip,hold_slack_ns,-0.055647
+amb_chip,max_delays_ns,7.27
+amb_chip,period_ns,7.27
+amb_chip,power_mw,37.6345
+amb_chip,setup_slack_ns,-4.10432
+amb_chip,synth_cells,13502
+amb_chip,timed_endpoints,25737
+amb_chip,wire_length_um,1.73719e+06

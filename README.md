@@ -9,81 +9,99 @@ IHP SG13G2 with its pad ring (94 pads), eight two-port SRAM macros and a
 
 ![Routed design](doc/layout_final.png)
 
-The picture is the routed design of run `route_r4` (RTL 74a3ee3): pads and
-bond pads, the four macro rows with their bands, the core logic in the centre,
+The picture is the final layout of run `release` (runs/final_2.rst): pads
+and bond pads, the macro rows with their bands, the core logic in the centre,
 and the pad wiring.
 
 ## Status
 
-The design has been taken through the whole flow to a GDS with seal ring and
-fill (runs `route_final` and `route_r4`, on the RTL of commit 74a3ee3), and
-the sign-off command has run on it in every mode at the slow, typical and
-fast corners. It is not signed off: the misses stand in `signoff/pending` with
-their figures and causes, and the table below gives each target.
+The frozen RTL has been taken from a clean `build/` through `make signoff`:
+synthesis, scan, clock tree, routing, three timing ECOs on the routed
+database, the GDS with seal ring and fill, `signoff run` on every group in
+`func`, `shift` and `bist` at the slow, typical and fast corners, and the
+project's own checks (run `release`, runs/final_2.rst). It is not signed
+off: the sign-off verdict is SIGNOFF OPEN (25 groups pass; gatesim, slack, clocks and electrical are open, each failing item on the pending list), and every miss stands in
+`signoff/pending` with its figure and cause. The design is one flat level,
+so its sign-off timing is the flat timing.
 
 RTL freeze: the RTL is frozen at commit 9451a30 ("Gate the clocks of idle
 logic in every unit"). Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test; none was made since.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full-load throughput (`read_return_cycles`) | 24 core cycles | 24 (also at `QUEUE_DEPTH` 8 and 24) | bench `test=workload` in sign-off run `signoff_rtl`, b57ad43 |
-| southbound pass-through, RTL pin to pin (`sb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 | `signoff_rtl`, b57ad43 |
-| northbound pass-through, RTL pin to pin (`nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 8.03 | `signoff_rtl`, b57ad43 |
-| pass-through with pad and clock delays from timing | 10 core cycles | 8.76 southbound, 9.85 northbound | `make check-pass-latency` on `route_final`, RTL 74a3ee3 |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.2% lines, 98.5% branches; 28 of 30 and 17 of 20 | `signoff_rtl`, b57ad43 |
-| setup slack at placement, func and bist, slow corner | -0.36 ns or better | -15.29 ns on the `dram_dq` inputs (board model, open); -1.54 ns on scan-data pins in functional mode (open); every register-to-register path met | CI placement, 31ce94f |
-| setup slack, routed, slow corner, every mode | 0 | -2.97 ns, all on `dram_dq` (open); shift +6.74 ns | `route_r4`, RTL 74a3ee3 |
-| hold slack, routed, every mode and corner | 0 | -1.15 ns on `dram_dq` (open); -0.13 ns fast, -0.23 ns shift (open) | `route_r4`, RTL 74a3ee3 |
-| setup at global route, frozen RTL | -0.3 ns to start detailed routing | -2.27 ns (open) | `final_1`, 9451a30 RTL |
-| utilization of the core region | 53% | 52.9% at floorplan; 59.7% routed (repair, hold and tree cells) | `final_1`; `route_final` |
-| cells | about 30,000 planned, at most 60,000 | 12,085 without buffers, 12,749 with (`QUEUE_DEPTH` 24) | `final_1`, 9451a30 RTL |
-| core clock insertion, pad to every sink, slow corner | 3.5 ns | 1.28 to 2.45 ns rising sinks, 2.06 to 2.07 ns falling sinks | `make insertion` on `route_final`, RTL 74a3ee3 |
-| idle core power over full load | 20% | 44.1% (open) | `make power-budget`, placed, 9451a30 RTL |
-| quarter load power over full load | 45% | 61.9% (open) | `make power-budget`, placed, 9451a30 RTL |
-| static IR drop at workload power | 1.6% | 3.53% on `route_final` (open); grid corrected since, 0.08% in the grid's own analysis | `signoff_layout`; `pdn_ir` |
-| static IR drop in scan shift | 2% | 0.070% VDD, 0.062% VSS | `make scan-ir`, placed scan database |
-| scan flush of every chain | pass | pass, 8 chains of 370 or 371 flops | `make scan-flush`, placed scan database |
-| four-state run of the netlist after reset | no unknown output | none unknown 1 cycle after reset | `make check-four-state` on `route_final` |
-| DRC | clean | 3,772,112 markers on `route_final` (open, fill and pad straps corrected since) | `signoff_layout` |
-| LVS | clean | pass | `signoff_layout`, `route_final` |
-| memory BIST in simulation | pass | pass on RTL | bench `test=bist`, b57ad43 |
+| full-load throughput (`read_return_cycles`) | 24 core cycles | 24 | sign-off bench in `release`, eff1725 |
+| southbound pass-through, RTL pin to pin (`sb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 | `release`, eff1725 |
+| northbound pass-through, RTL pin to pin (`nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 8.03 | `release`, eff1725 |
+| pass-through with pad and clock delays from timing | 10 core cycles | 8.94 southbound; 10.05 northbound (open) | `make check-pass-latency` in `release` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.2% lines, 98.5% branches; 28 of 30 and 17 of 20 | `release` |
+| setup slack, every mode, slow corner | 0 | -4.10 ns on the `dram_dq` inputs (board model, open); about 23 register endpoints to -0.37 ns at maximum RC (open); shift +5.94 ns | `release` |
+| hold slack, every mode and corner | 0 | -0.056 ns on `dram_dq` (board model, open); up to -0.018 ns on 5 scan-data pins (fast) and -0.045 ns on 2 shift inputs (slow) (open) | `release` |
+| recovery and removal | 0 | met in every mode and corner | `release` |
+| clock-pin slew at the typical corner | 150 ps | 138 ps | `release` |
+| port-register skew | 0.5 ns | met on half_clk and the receive clocks; 0.71 ns on `dram_rclk` (board model, open) | `release` |
+| utilization of the core region | 53% | 52.9% at floorplan; 59.7% after repair, tree and ECO cells | `release` |
+| cells | about 30,000 planned, at most 60,000 | 12,702 without buffers, 13,428 with, from synthesis; 20,293 placed cells | `release` |
+| core clock insertion, pad to every sink, slow corner | 3.5 ns | 1.44 to 3.42 ns rising sinks, 2.45 to 2.59 ns falling sinks | `make insertion` in `release` |
+| idle core power over full load | 20% | 40.7%: 4.59 mW against 11.27 mW (open) | `make power-budget` on the final netlist with extracted parasitics, `release` |
+| quarter load power over full load | 45% | 59.6%: 6.72 mW (open) | same |
+| static IR drop at workload power | 1.6% | 0.11% (1.33 mV) on VDD | `release` |
+| static IR drop in scan shift | 2% | 0.107% VDD, 0.138% VSS (12.8 mW of core power in shift) | `make scan-ir` in `release` |
+| scan flush of every chain | pass | pass, 8 chains of 370 or 371 flops, 53,504 checks | `make scan-flush` on the final netlist, `release` |
+| four-state run of the netlist after reset | no unknown output | every output known from cycle 4, one cycle after reset | `make check-four-state` in `release` |
+| DRC | clean | 0 markers (1,242 inside the kit's pad cells, where a bond pad meets its I/O cell, not counted by sign-off) | `release` |
+| LVS | clean | pass | `release` |
+| antennas | none | none | `release` |
+| memory BIST in simulation | pass | pass on RTL and on the final netlist | `release` |
 
 ### Closed
 
-- `signoff run --only lock,design,bench,coverage,mutants` passes on the frozen
-  RTL (run `signoff_rtl`), and the continuous-integration run with the flow
-  through placement and the early sign-off passes.
-- On the routed design of `route_r4`: recovery, antennas, crossings, sdc,
-  constrained and exceptions pass; on `route_final`: placement, macros, grid,
-  power and LVS pass.
-- Clock insertion, pass-through with pad delays, scan-shift IR drop, the scan
-  flush and the four-state run meet their targets (see the table).
+- Sign-off of run `release`: lock, design, size, placement, structure,
+  antenna, grid, parasitics, corners, crossings, macros, equiv, constrained,
+  exceptions, sdc, bench, coverage, power, routing, ir, mutants, lvs, rtl,
+  drc and goals pass; `runs/signoff.csv` holds its recorded figures.
+- The scan-in paths no longer meet a functional-mode crossing bound: each
+  chain starts in its lane's receive domain.
+- Clock insertion, recovery and removal, the clock-pin slew, the half_clk and
+  receive-clock port skew, the IR drop, DRC, antennas and the signal layer of
+  the ports, which were open after the first pass, are met.
+- The scan flush of the final netlist, the four-state run, utilization at the
+  floorplan and the scan-shift IR drop meet their targets (see the table).
+- Continuous integration (`.ci/run`: function checks, the flow through
+  placement, the early sign-off) passes on a clean clone in about 6 minutes.
 
 ### Open
 
 - The SDRAM read inputs (`dram_dq`, `dram_rclk`). The board model of the
   sign-off limits drives them from a `sg13g2_buf_4` into 10 pF, which gives
-  13 to 16 ns transitions at the pads, beyond the pads' Liberty tables
-  (3.5 ns). Read data then arrives 11.9 to 28.9 ns after its clock edge, a
-  spread wider than the 14.54 ns period, so no capture edge can meet it, and
-  `dram_rclk` misses its pulse width. The requirement gives 8.0 ns of read
-  data delay at the pins and 10 pF as the load of the SDRAM outputs. These
-  items stay open until the board model of these inputs is settled.
-- The power ratios. After the gating change, idle is 44.1% and quarter load
-  61.9% of the workload, against 20% and 45%. The logic that must run at idle
-  (receive capture and FIFOs, repeaters, transmit, frame check, clock trunk)
-  draws about 1.6 mW against a gated workload of about 4.5 mW, so gating alone
-  cannot meet the limits (runs/power_budget.rst).
-- Timing of the frozen RTL: setup at global route is -2.27 ns (scan-data pins
-  timed in functional mode, recovery on the receive pointer synchronizers, the
-  `dram_io` pin clock-gate enable, `dram_sched`), so the frozen RTL has not yet
-  been routed to a GDS and signed off (runs/final_1.rst). The routed and
-  signed-off figures above come from the RTL before its gating change.
-- IR drop, DRC and the signal layer of the ports were corrected in the flow
-  after run `route_final` and are not yet confirmed by sign-off on a rebuilt
-  GDS. Hold misses of 0.13 ns (fast) and 0.23 ns (shift) and a clock-pin slew
-  of 225 ps on one leaf remain on `route_r4`.
+  13 to 16 ns transitions at the pads, beyond the pads' Liberty tables.
+  Read data then misses setup by 4.10 ns, hold by 0.056 ns and `dram_rclk`
+  its pulse width; the eight capture registers are 0.71 ns from their mean
+  arrival, and the pad pins break their slew and capacitance limits. The
+  requirement gives 8.0 ns of read data delay at the pins and 10 pF as the
+  load of the SDRAM outputs. These items stay open until the board model of
+  these inputs is settled.
+- Register setup: about 23 endpoints miss by up to 0.37 ns at the slow
+  corner, and 35 pins of weak gates have edges of 2.51 to 3.63 ns (limit
+  2.507 ns). The ECOs repair on a SPEF at nominal RC, and sign-off times the
+  slow corner at maximum RC; repairing on a maximum-RC extraction, or with a
+  margin that covers it, is the next step.
+- Hold: 5 scan-data pins miss by up to 0.018 ns at the fast corner and two
+  shift inputs by up to 0.045 ns at the slow corner, after the hold ECOs.
+- The gate-level run `modes` fails on the final netlist in its scan-mode part
+  (no lock in capture after eight shift cycles); RTL and the synthesized
+  netlist pass it. Not diagnosed further.
+- Northbound pass-through with pad and clock delays is 10.05 cycles against
+  10.0: the check adds a whole core cycle because the receive clock reaches
+  its capture flops about 0.8 ns after the core clock reaches the
+  synchronizers; the ECOs' delay on the early transmit registers (port skew)
+  added 0.3 ns of output delay.
+- The power ratios: 40.7% idle and 59.6% quarter load against 20% and 45%
+  (final netlist, extracted parasitics, typical corner). The logic that must
+  run at idle and the clock tree draw most of the idle power.
+- The ECO scripts repeat the session set-up of `flow/route.tcl` and one
+  another's routing steps (`duplicates`); they were left so, since the run of
+  record used them as they are.
 - `signoff/pending` lists every open item with its figure and cause.
 
 ## Layout of the repository
@@ -97,7 +115,7 @@ review or a failing test.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/flow.mk`; the project's own checks in `flow/checks/`, `flow/power/`, `flow/scan_flush/` and `flow/scan_ir/` |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, microarchitecture, interface and design review |
-| `runs/` | the table of runs (`runs/runs.csv`) and a record of each run that decided something |
+| `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`, written by `signoff run --record`) and a record of each run that decided something |
 
 ## Use
 
@@ -111,10 +129,12 @@ The Murphi models need the Debian package rumur.
 |---|---|
 | `make test` | the continuous-integration checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, and the early sign-off |
 | `make bench` | builds the testbench in Verilator and runs every run |
-| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | the flow, one database per stage under `build/flow/` (`FLOW_DIR` moves it) |
-| `make signoff` | the whole design to GDS, `signoff run` on every group, and the project's checks |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `final` | the flow, one database per stage under `build/flow/` (`FLOW_DIR` moves it); `eco` runs the three timing ECOs on the routed database |
+| `make signoff` | the whole design to GDS, `signoff run` on every group, and the project's checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make insertion`, `scan-flush`, `scan-ir`, `power-budget`, `project-checks` | the project's own checks: clock insertion, scan flush, IR drop in scan shift, power by unit, utilization, pass-through with pad delays, four-state run |
 | `make model` | the Murphi models (outside CI) |
 | `make image` | the layout picture of the placed design |
 
-`build/` holds every generated file.
+`build/` holds every generated file. A whole `make signoff` from a clean
+`build/` takes about three hours on 8 to 14 cores: routing with its antenna
+repair about an hour, the ECOs about 40 minutes, sign-off about 30 minutes.
