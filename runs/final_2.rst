@@ -192,8 +192,13 @@ training pattern in capture within 400 cycles. On this pass no frame start
 reaches the transmit lanes. The RTL and the synthesized netlist, which has no
 scan, pass the same run. The eight shift cycles load each flop with the value
 of the flop eight places ahead of it in its chain, so the state at capture
-follows the chain order, which this pass changed. The failure is listed in
-``signoff/pending`` and is not diagnosed further.
+follows the chain order, which this pass changed. A diagnostic copy of the
+bench (not committed) that holds ``scan_en`` low through the same 64 cycles
+passes on the final netlist of run ``release`` (frame start seen on both
+links, ``BENCH PASS``), built with sign-off's own gate-level build command.
+The scan-mode clocks therefore work, and the miss comes from the state that
+the shift loads; which flops keep the links from training is not yet found.
+The run stays in as a listed miss in ``signoff/pending``.
 
 Not done
 --------

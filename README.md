@@ -90,7 +90,9 @@ review or a failing test; none was made since.
   shift inputs by up to 0.045 ns at the slow corner, after the hold ECOs.
 - The gate-level run `modes` fails on the final netlist in its scan-mode part
   (no lock in capture after eight shift cycles); RTL and the synthesized
-  netlist pass it. Not diagnosed further.
+  netlist pass it, and so does the final netlist with `scan_en` held low in a
+  diagnostic copy of the bench, so the state that the shift loads is the
+  cause. Which flops keep the links from training is not yet found.
 - Northbound pass-through with pad and clock delays is 10.05 cycles against
   10.0: the check adds a whole core cycle because the receive clock reaches
   its capture flops about 0.8 ns after the core clock reaches the
