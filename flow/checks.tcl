@@ -104,3 +104,16 @@ proc report_corners {report} {
     close $handle
     puts [exec cat $report]
 }
+
+# Return {x y} in microns at the centre of a list of iterms
+proc pin_centre {iterms} {
+    set xs 0
+    set ys 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set count [llength $iterms]
+    return [list [ord::dbu_to_microns [expr {round($xs / $count)}]] [ord::dbu_to_microns [expr {round($ys / $count)}]]]
+}

@@ -215,12 +215,13 @@ proc clock_arrival {pin {wanted "^"}} {
 # the forwarded clocks move with their branch. Record each maximal branch whose
 # latest sink is early enough to lift in ::early_nets.
 proc clock_branch {net} {
-    global sink_arrival lift_below
+    global sink_arrival lift_below direct_below receive_sampling
     set low 1e9
     set high -1e9
     set probe ""
     set movable 1
     set branches {}
+    set direct {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -231,6 +232,9 @@ proc clock_branch {net} {
             if {$arrival eq ""} {
                 set movable 0
                 continue
+            }
+            if {$arrival < $direct_below && ![dict exists $receive_sampling $key]} {
+                lappend direct [list $iterm $arrival $key]
             }
             set low [expr {min($low, $arrival)}]
             if {$arrival > $high} {
@@ -257,8 +261,14 @@ proc clock_branch {net} {
             set probe [lindex $range 2]
         }
     }
-    if {$movable && $high > -1e9} {
+    if {$movable && $high > -1e9 && ($high < $lift_below || [llength $direct] == 0)} {
         return [list $low $high $probe]
+    }
+    # Registers far ahead of the target that hang directly on a net that keeps
+    # its late loads, such as the phase flop beside the gates on the trunk
+    if {[llength $direct] > 0} {
+        set first [lindex [lsort -real -index 1 $direct] end]
+        lappend ::early_nets [list $net [lindex $first 2] [lmap sink $direct {lindex $sink 0}]]
     }
     # Keep the early branches below a net that cannot move as a whole
     foreach branch $branches {
@@ -268,6 +278,15 @@ proc clock_branch {net} {
         }
     }
     return {}
+}
+
+# Return the clock pins of the core flops that take data from a receive clock
+proc receive_sampling_pins {rx_clock} {
+    worst_slack -max
+    set names [lsort -unique [lmap path_end [find_timing_paths -from [get_clocks $rx_clock] \
+        -to [get_clocks {core_clk half_clk}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] \
+        {get_full_name [get_cells -of_objects [get_property $path_end endpoint]]}]]
+    return [lsearch -all -inline -not [lmap name $names {get_pins -quiet $name/CLK}] ""]
 }
 
 # Delay the early branches of the core clock towards the gated ones. Registers
@@ -298,19 +317,39 @@ set lift_target [expr {[lindex $arrivals [expr {[llength $arrivals] * 4 / 5}]] -
 set lift_below [expr {$lift_target - 0.15}]
 puts [format "Core clock latency %.3f to %.3f ns, median %.3f ns; lifting branches below %.3f ns to %.3f ns" \
     [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]] $lift_below $lift_target]
+# Registers that hang directly on a net with late loads are lifted on their own
+# when they are more than 0.6 ns ahead of the target. The phase flop sat so on
+# the trunk at 1.5 ns beside two gates, and hold repair put three delay cells on
+# its fanout into gated registers, which cost 1.1 ns of setup at global route.
+# The flops that sample the receive domains are placed in time below.
+set direct_below [expr {$lift_target - 0.6}]
+set receive_sampling [dict create]
+foreach rx_clock {sb_rx_clk nb_rx_clk} {
+    foreach pin [receive_sampling_pins $rx_clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set receive_sampling [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    }
+}
 set early_nets {}
 clock_branch [[[$block findInst u_pad_ref_clk] findITerm p2c] getNet]
 puts "[llength $early_nets] early branches"
 set lift_count 0
 array set cell_delay {sg13g2_buf_8 0.15 sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd2_1 0.55 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_4 0.12}
 foreach branch $early_nets {
-    lassign $branch net probe
+    lassign $branch net probe loads
     set name [$net getName]
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    if {$loads eq ""} {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    } else {
+        # Registers on a net with late loads: the delay sits beside them
+        set location [pin_centre $loads]
+        puts "Lifting [llength $loads] early registers on $name: [lmap iterm $loads {[$iterm getInst] getName}]"
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pins $loads] -location $location \
         -buffer_name clkdly_${lift_count}_end -net_name clkdly_${lift_count}_end
+    set head [[[[[lindex $loads 0] getNet] getFirstOutput] getInst] getName]
 
     # Add the largest delay cell that fits on the driver's side. The first
     # branches are timed after each cell to learn the delays, the rest use them.
@@ -338,8 +377,10 @@ foreach branch $early_nets {
             }
         }
         if {$cell eq ""} break
-        insert_buffer -net $name -buffer_cell $cell -location $location \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $head/A] -location $location \
             -buffer_name clkdly_${lift_count}_$stage -net_name clkdly_${lift_count}_$stage
+        set head [[[[[$block findInst $head] findITerm A] getNet] getFirstOutput] getInst]
+        set head [$head getName]
         if {$learning} {
             estimate_parasitics -placement
             set arrival [clock_arrival $sink_pin($probe)]
@@ -359,15 +400,6 @@ foreach branch $early_nets {
 # capture flops, so a UI could reach them one core cycle late, which put
 # northbound pass-through at 10.05 cycles.
 set receive_target 2.4
-# Return the clock pins of the core flops that take data from a receive clock
-proc receive_sampling_pins {rx_clock} {
-    worst_slack -max
-    set names [lsort -unique [lmap path_end [find_timing_paths -from [get_clocks $rx_clock] \
-        -to [get_clocks {core_clk half_clk}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] \
-        {get_full_name [get_cells -of_objects [get_property $path_end endpoint]]}]]
-    return [lsearch -all -inline -not [lmap name $names {get_pins -quiet $name/CLK}] ""]
-}
-
 set receive_loads [dict create]
 foreach rx_clock {sb_rx_clk nb_rx_clk} {
     foreach pin [receive_sampling_pins $rx_clock] {

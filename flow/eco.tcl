@@ -34,7 +34,7 @@ foreach net [$block getNets] {
         set groups [expr {([llength $sorted] + 7) / 8}]
         for {set group 0} {$group < $groups} {incr group} {
             set members [lmap item [lrange $sorted [expr {$group * 8}] [expr {$group * 8 + 7}]] {lindex $item 0}]
-            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [eco_timer_pins $members] -location [eco_centre $members] \
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [eco_timer_pins $members] -location [pin_centre $members] \
                 -buffer_name ecoclk_${clock_fixes} -net_name ecoclk_${clock_fixes}
             incr clock_fixes
         }
@@ -48,7 +48,7 @@ foreach net [$block getNets] {
         }
     }
     if {[llength $far] > 0 && [llength $far] < [llength $loads]} {
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [eco_timer_pins $far] -location [eco_centre $far] \
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [eco_timer_pins $far] -location [pin_centre $far] \
             -buffer_name ecoclk_${clock_fixes} -net_name ecoclk_${clock_fixes}
         incr clock_fixes
     }

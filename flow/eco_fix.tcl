@@ -1,7 +1,7 @@
-# Last ECO of amb_chip on the routed database
-# It runs after flow/eco_hold.tcl, from ECO_FROM to ECO_TO. Sign-off of
-# the first ECO's result left three misses that repair does not reach
-# (runs/final_2.rst):
+# Second ECO of amb_chip on the routed database
+# It runs after flow/eco.tcl and before the hold stages (flow/eco_hold.tcl),
+# from ECO_FROM to ECO_TO. Sign-off of the first ECO's result left three
+# misses that repair does not reach (runs/final_2.rst):
 #   - recovery -0.26 ns at the falling-edge divider flops, whose reset came
 #     through the hold delay cells that removal repair had put in the shared
 #     reset tree: their reset pins now hang on the tree's root buffer;
@@ -88,7 +88,7 @@ foreach net [$block getNets] {
     }
     if {$near} continue
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [eco_timer_pins $loads] \
-        -location [eco_centre $loads] -buffer_name ecofix_rep_$repeaters -net_name ecofix_rep_$repeaters
+        -location [pin_centre $loads] -buffer_name ecofix_rep_$repeaters -net_name ecofix_rep_$repeaters
     incr repeaters
 }
 dict for {root_name pins} $moved_pins {
@@ -128,8 +128,17 @@ puts "ECO fix: $upsized clock buffers upsized to buf_16"
 eco_delay_port_registers half_clk [all_outputs] out 0.3 0.03 \
     {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_4 0.1 sg13g2_buf_4 0.1} 0.5 ecofix_port
 
-# Repair slew, setup and hold again
-eco_repair_design 20
-puts "ECO fix: [eco_buffer_slow_edges 2.0 ecofix_slew] slow edges buffered"
-eco_repair_timing 5 0.05
-eco_finish $before fix $::env(ECO_TO)
+# Repair slew, setup and hold again, then route, extract and time the result
+# again, up to three rounds: timing after an edit reads the edited nets' old
+# wires, and sign-off found three u_mbist paths at -0.60 ns that the one
+# round of run release_2 had seen met
+proc eco_fix_repair {} {
+    set round [incr ::eco_fix_round]
+    eco_repair_design 20
+    puts "ECO fix: [eco_buffer_slow_edges 2.0 ecofix_slew_$round] slow edges buffered"
+    puts "ECO fix: [eco_buffer_macro_pins 0.45 ecofix_macro_$round] macro pin nets buffered"
+    eco_repair_timing 5 0.05
+}
+set eco_fix_round 0
+eco_fix_repair
+eco_close $before fix $::env(ECO_TO) 3 eco_fix_repair

@@ -14,19 +14,6 @@ proc eco_timer_pins {iterms} {
     return [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
 }
 
-# Return {x y} in microns at the centre of a list of iterms
-proc eco_centre {iterms} {
-    set xs 0
-    set ys 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-    }
-    set count [llength $iterms]
-    return [list [ord::dbu_to_microns [expr {round($xs / $count)}]] [ord::dbu_to_microns [expr {round($ys / $count)}]]]
-}
-
 # Return the latest rising arrival in ns of a clock at a register's clock pin
 proc eco_clock_arrival {pin clock} {
     set latest {}
@@ -147,6 +134,34 @@ proc eco_buffer_slow_edges {limit prefix} {
     return $count
 }
 
+# Give the SRAM input pins whose edge is over limit ns a buf_8 among them, one
+# for each net. Their own limit is 0.595 ns at the slow corner, below the
+# 2.0 ns at which eco_buffer_slow_edges starts, and a read-return macro's
+# A_MEN and A_WEN saw 0.620 ns in run release_2. Return the number of buffers.
+proc eco_buffer_macro_pins {limit prefix} {
+    worst_slack -max
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            set slew [get_property [eco_timer_pins [list $iterm]] slew_max]
+            if {[string is double -strict $slew] && $slew > $limit} {
+                dict lappend nets [$net getName] $iterm
+            }
+        }
+    }
+    set count 0
+    dict for {name iterms} $nets {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [eco_timer_pins $iterms] \
+            -location [pin_centre $iterms] -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+        puts "ECO: [llength $iterms] macro pins on $name buffered"
+        incr count
+    }
+    return $count
+}
+
 # Return the outputs that are timed against the forwarded clocks
 proc eco_forwarded_outputs {} {
     return [get_ports {sb_tx_data* nb_tx_data* dram_cke dram_cs_n* dram_ras_n dram_cas_n dram_we_n dram_ba* dram_addr* dram_dqm dram_dq*}]
@@ -193,6 +208,7 @@ proc eco_route_changed {before name} {
             $inst setPlacementStatus LOCKED
         }
     }
+    set ::eco_changed [llength $changed]
     puts "ECO $name: [llength $changed] new or resized cells"
     detailed_placement
     foreach inst [$block getInsts] {
@@ -240,15 +256,95 @@ proc eco_route_changed {before name} {
     return $violations
 }
 
-# Route the changes of the session, save the database and fail on any
-# detailed-route violation
-proc eco_finish {before name to} {
+# Extract the design in memory at nominal RC and write NAME.spef, and the
+# maximum-RC and minimum-RC copies NAME_max.spef and NAME_min.spef, under
+# FLOW_DIR. The technology LEF's resistance per cut is restored first: the
+# stages source setRC.tcl, whose estimate of 2 ohm a cut on Via1 to Via4
+# stays in the database, and sign-off extracts with the LEF's 20 ohm.
+proc eco_extract {name} {
+    global flow_dir platform
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    # The rules file holds one model only (index 0), so the RC corners cannot
+    # come from define_process_corner.
+    if {![info exists ::eco_process_corner]} {
+        define_process_corner -ext_model_index 0 nominal
+        set ::eco_process_corner 1
+    }
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $flow_dir/$name.spef
+    puts "Wrote $flow_dir/$name.spef"
+    # Scale every capacitance by 1.12 and 0.88 through the SPEF's capacitance
+    # unit. Sign-off times the slow and fast corners on exactly these scalings
+    # of the nominal rules.
+    set handle [open $flow_dir/$name.spef]
+    set nominal [read $handle]
+    close $handle
+    foreach {suffix scale} {max 1.12 min 0.88} {
+        if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled] != 1} {
+            error "$flow_dir/$name.spef has no capacitance unit of 1 PF"
+        }
+        set handle [open $flow_dir/${name}_$suffix.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+        puts "Wrote $flow_dir/${name}_$suffix.spef (capacitance times $scale)"
+    }
+}
+
+# Read NAME_max.spef at the slow corner and NAME_min.spef at the fast corner,
+# for the corners that the session has loaded
+proc eco_read_spefs {name} {
+    global flow_dir timing_corners
+    foreach corner $timing_corners {
+        set spef $flow_dir/${name}_[dict get {slow max fast min} $corner].spef
+        if {[llength $timing_corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+        puts "Read $spef at the $corner corner"
+    }
+}
+
+# Route the changes of the session, extract the result and time it again on
+# its own wires, and repeat the repair while it changes cells, up to rounds
+# times. Timing after an edit reads the old wires of an edited net until it is
+# extracted again: the hold repair of one ECO saw +0.05 ns on a scan-data hop
+# whose net a slew repair had split, and sign-off read -0.10 ns there.
+# repair is a script run at global level before each round after the first
+# (the first round routes the edits that the stage made before calling).
+# Save the database as TO with TO.spef, TO_max.spef and TO_min.spef, and fail
+# on any detailed-route violation.
+proc eco_close {before name to rounds repair} {
     global flow_dir
-    set violations [eco_route_changed $before $name]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {$round > 1} {
+            set before [eco_snapshot]
+            remove_fillers
+            global_route -start_incremental
+            uplevel #0 $repair
+        }
+        set violations [eco_route_changed $before ${name}_$round]
+        if {$violations > 0} {
+            write_db $flow_dir/$to.odb
+            error "the ECO $name left $violations detailed route violations, see $flow_dir/reports/eco_${name}_${round}_drc.rpt"
+        }
+        if {$round > 1 && $::eco_changed == 0} {
+            puts "ECO $name: round $round changed nothing"
+            break
+        }
+        eco_extract $to
+        eco_read_spefs $to
+        report_corners $flow_dir/reports/eco_${name}_round_$round.txt
+    }
     check_supplies
     write_db $flow_dir/$to.odb
     puts "Wrote $flow_dir/$to.odb"
-    if {$violations > 0} {
-        error "the ECO $name left $violations detailed route violations, see $flow_dir/reports/eco_${name}_drc.rpt"
-    }
+}
+
+# Route the changes of the session, extract the result and save the database
+proc eco_finish {before name to} {
+    eco_close $before $name $to 1 {}
 }

@@ -1,6 +1,7 @@
 # Session set-up of the ECO stages
 # The stage sets eco_mode, eco_from (a database under FLOW_DIR, extracted by
-# flow/extract.tcl), eco_name and timing_corners before sourcing this file.
+# flow/extract.tcl or by the stage that wrote it), eco_name and
+# timing_corners before sourcing this file.
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/eco_route.tcl
@@ -9,7 +10,14 @@ set block [ord::get_db_block]
 
 # Constrain the mode on the built tree
 set ::clock_tree_built 1
-read_constraints constraints/$eco_mode.sdc
+# A stage that sets eco_read_edge times the read ports with the SDRAM's own
+# edge of that many ns (flow/read_edge.tcl) in place of the board driver
+if {[info exists eco_read_edge]} {
+    source flow/read_edge.tcl
+    read_edge_sdc constraints/$eco_mode.sdc
+} else {
+    read_constraints constraints/$eco_mode.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Set up the incremental routes and the cells that repair may use
@@ -23,14 +31,9 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1}
 
 # Time the slow corner at maximum RC and the fast corner at minimum RC, as
 # sign-off does
-foreach corner $timing_corners {
-    set spef $flow_dir/${eco_from}_[dict get {slow max fast min} $corner].spef
-    if {[llength $timing_corners] > 1} {
-        read_spef -corner $corner $spef
-    } else {
-        read_spef $spef
-    }
-    puts "Read $spef at the $corner corner"
+eco_read_spefs $eco_from
+if {[info exists eco_read_edge]} {
+    apply_read_edge $eco_read_edge
 }
 report_corners $flow_dir/reports/eco_${eco_name}_before.txt
 

@@ -74,7 +74,7 @@ export THREADS INSERTION_LIMIT
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_eco_fix.odb
+eco: $(FLOW_DIR)/5_eco_read.odb
 final: $(FLOW_DIR)/6_final.gds
 final-reports: $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=$(FLOW_REPORTS)/final_$(mode)_%_summary.txt))
 
@@ -97,9 +97,10 @@ $(FLOW_DIR)/5_route.odb: flow/route.tcl flow/droute.tcl flow/setup.tcl flow/chec
 route-resume: flow/route_resume.tcl flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
 	$(PIN) $(OPENROAD) flow/route_resume.tcl > $(FLOW_DIR)/route_resume.log 2>&1 || (tail -20 $(FLOW_DIR)/route_resume.log; exit 1)
 
-# Timing ECOs on the routed database. Each stage extracts its input first
+# Timing ECOs on the routed database. The routed database is extracted first
 # (flow/extract.tcl writes NAME.spef at nominal RC and NAME_max.spef and
-# NAME_min.spef for the slow and fast corners) and saves its own database.
+# NAME_min.spef for the slow and fast corners); each ECO stage then routes,
+# extracts and saves its own result with its SPEF files.
 ECO_SCRIPTS := flow/eco_setup.tcl flow/eco_route.tcl flow/extract.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES)
 
 # Run one OpenROAD step: $(1) the environment, $(2) the script, $(3) the log name
@@ -112,25 +113,26 @@ $(FLOW_DIR)/5_eco.odb: flow/eco.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_route.odb
 	$(call eco_step,EXTRACT_FROM=5_route,flow/extract.tcl,extract_route)
 	$(call eco_step,,flow/eco.tcl,eco)
 
-# Hold in shift, one corner at a time, and in bist, then the half_clk hold
-# paths of func with the fast corner alone
-$(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco.odb
-	$(call eco_step,EXTRACT_FROM=5_eco,flow/extract.tcl,extract_eco)
-	$(call eco_step,ECO_MODE=shift ECO_CORNERS=slow ECO_FROM=5_eco ECO_TO=5_eco_shift_slow,flow/eco_hold.tcl,eco_shift_slow)
-	$(call eco_step,EXTRACT_FROM=5_eco_shift_slow,flow/extract.tcl,extract_eco_shift_slow)
+# Divider resets, far clock loads, half_clk port registers, then slew, macro
+# pin edges, setup and hold in func again, in rounds with extraction between
+$(FLOW_DIR)/5_eco_fix.odb: flow/eco_fix.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco.odb
+	$(call eco_step,ECO_FROM=5_eco ECO_TO=5_eco_fix,flow/eco_fix.tcl,eco_fix)
+
+# Hold last, once no clock or net moves any more: shift one corner at a time,
+# bist, the half_clk paths of func with the fast corner alone, then func with
+# both corners
+$(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_fix.odb
+	$(call eco_step,ECO_MODE=shift ECO_CORNERS=slow ECO_FROM=5_eco_fix ECO_TO=5_eco_shift_slow,flow/eco_hold.tcl,eco_shift_slow)
 	$(call eco_step,ECO_MODE=shift ECO_CORNERS=fast ECO_FROM=5_eco_shift_slow ECO_TO=5_eco_shift,flow/eco_hold.tcl,eco_shift_fast)
-	$(call eco_step,EXTRACT_FROM=5_eco_shift,flow/extract.tcl,extract_eco_shift)
 	$(call eco_step,ECO_MODE=bist ECO_FROM=5_eco_shift ECO_TO=5_eco_bist,flow/eco_hold.tcl,eco_bist)
-	$(call eco_step,EXTRACT_FROM=5_eco_bist,flow/extract.tcl,extract_eco_bist)
-	$(call eco_step,ECO_MODE=func ECO_CORNERS=fast ECO_FROM=5_eco_bist ECO_TO=5_eco_hold,flow/eco_hold.tcl,eco_func_fast)
+	$(call eco_step,ECO_MODE=func ECO_CORNERS=fast ECO_FROM=5_eco_bist ECO_TO=5_eco_half,flow/eco_hold.tcl,eco_func_fast)
+	$(call eco_step,ECO_MODE=func ECO_FROM=5_eco_half ECO_TO=5_eco_hold,flow/eco_hold.tcl,eco_func_hold)
 
-# Last ECO: divider resets, far clock loads, half_clk port registers, then
-# slew, setup and hold in func again
-$(FLOW_DIR)/5_eco_fix.odb: flow/eco_fix.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_hold.odb
-	$(call eco_step,EXTRACT_FROM=5_eco_hold,flow/extract.tcl,extract_eco_hold)
-	$(call eco_step,ECO_FROM=5_eco_hold ECO_TO=5_eco_fix,flow/eco_fix.tcl,eco_fix)
+# Read-path hold with the SDRAM's own edge at the slow corner
+$(FLOW_DIR)/5_eco_read.odb: flow/eco_read.tcl flow/read_edge.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_hold.odb
+	$(call eco_step,ECO_FROM=5_eco_hold ECO_TO=5_eco_read,flow/eco_read.tcl,eco_read)
 
-$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_fix.odb
+$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_read.odb
 	$(PIN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
 
 # Core clock insertion at the slow corner, against INSERTION_LIMIT in ns

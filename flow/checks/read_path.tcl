@@ -33,23 +33,9 @@ if {![file exists $database] || [catch {read_db $database} message]} {
     exit 1
 }
 
-# Read the functional constraints without the board driver on the read ports.
-# The timer keeps a driving cell over any later set_input_transition, so the
-# driver is never set on them.
-set read_port_names {dram_dq[*] dram_rclk}
-rename set_driving_cell board_set_driving_cell
-proc set_driving_cell {args} {
-    set driven {}
-    foreach port [lindex $args end] {
-        if {![string match {dram_dq\[*\]} [get_name $port]] && [get_name $port] ne "dram_rclk"} {
-            lappend driven $port
-        }
-    }
-    board_set_driving_cell {*}[lrange $args 0 end-1] $driven
-}
-read_sdc constraints/func.sdc
-rename set_driving_cell {}
-rename board_set_driving_cell set_driving_cell
+# Read the functional constraints without the board driver on the read ports
+source flow/read_edge.tcl
+read_edge_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -71,14 +57,9 @@ if {![file readable $spef] || [catch {read_spef $spef} message]} {
 }
 
 # Drive the read ports with the SDRAM's own edge
-# An SDR SDRAM's LVTTL output into the 10 pF board load switches in about
-# 2.0 ns from 10 to 90% at its slow corner and 0.5 ns at its fast corner.
-# Port transitions are in the cell library's 20 to 80% thresholds, hence 0.75.
-# The 10 pF on dram_dq loads only the write direction, so it is taken off.
-set edge [setting READ_PATH_EDGE [dict get {slow 2.0 fast 0.5} $corner]]
-set_input_transition [expr {0.75 * $edge}] [get_ports $read_port_names]
+set edge [setting READ_PATH_EDGE [dict get $read_edge_ns $corner]]
+apply_read_edge $edge
 set data_ports [get_ports {dram_dq[*]}]
-set_load 0.0 $data_ports
 
 # Shift the read data window for the fail test
 set extra_delay [setting READ_PATH_EXTRA_DELAY 0.0]
