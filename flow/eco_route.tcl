@@ -256,43 +256,6 @@ proc eco_route_changed {before name} {
     return $violations
 }
 
-# Extract the design in memory at nominal RC and write NAME.spef, and the
-# maximum-RC and minimum-RC copies NAME_max.spef and NAME_min.spef, under
-# FLOW_DIR. The technology LEF's resistance per cut is restored first: the
-# stages source setRC.tcl, whose estimate of 2 ohm a cut on Via1 to Via4
-# stays in the database, and sign-off extracts with the LEF's 20 ohm.
-proc eco_extract {name} {
-    global flow_dir platform
-    set tech [ord::get_db_tech]
-    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    # The rules file holds one model only (index 0), so the RC corners cannot
-    # come from define_process_corner.
-    if {![info exists ::eco_process_corner]} {
-        define_process_corner -ext_model_index 0 nominal
-        set ::eco_process_corner 1
-    }
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $flow_dir/$name.spef
-    puts "Wrote $flow_dir/$name.spef"
-    # Scale every capacitance by 1.12 and 0.88 through the SPEF's capacitance
-    # unit. Sign-off times the slow and fast corners on exactly these scalings
-    # of the nominal rules.
-    set handle [open $flow_dir/$name.spef]
-    set nominal [read $handle]
-    close $handle
-    foreach {suffix scale} {max 1.12 min 0.88} {
-        if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled] != 1} {
-            error "$flow_dir/$name.spef has no capacitance unit of 1 PF"
-        }
-        set handle [open $flow_dir/${name}_$suffix.spef w]
-        puts -nonewline $handle $scaled
-        close $handle
-        puts "Wrote $flow_dir/${name}_$suffix.spef (capacitance times $scale)"
-    }
-}
-
 # Read NAME_max.spef at the slow corner and NAME_min.spef at the fast corner,
 # for the corners that the session has loaded
 proc eco_read_spefs {name} {
@@ -335,7 +298,14 @@ proc eco_close {before name to rounds repair} {
             puts "ECO $name: round $round changed nothing"
             break
         }
-        eco_extract $to
+        # Extract in a session of its own: OpenRCX rewrites the wires that it
+        # reads, and the detailed router then stops on their non-orthogonal
+        # pieces (DRT-1010)
+        write_db $flow_dir/$to.odb
+        set ::env(EXTRACT_FROM) $to
+        if {[catch {exec openroad -no_init -exit flow/extract.tcl > $flow_dir/extract_${name}_$round.log 2>@1} message]} {
+            error "extraction of $to failed, see $flow_dir/extract_${name}_$round.log: $message"
+        }
         eco_read_spefs $to
         report_corners $flow_dir/reports/eco_${name}_round_$round.txt
     }
