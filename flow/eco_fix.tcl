@@ -133,12 +133,10 @@ eco_delay_port_registers half_clk [all_outputs] out 0.3 0.03 \
 # wires, and sign-off found three u_mbist paths at -0.60 ns that the one
 # round of run release_2 had seen met
 proc eco_fix_repair {} {
-    set round [incr ::eco_fix_round]
     eco_repair_design 20
-    puts "ECO fix: [eco_buffer_slow_edges 2.0 ecofix_slew_$round] slow edges buffered"
-    puts "ECO fix: [eco_buffer_macro_pins 0.45 ecofix_macro_$round] macro pin nets buffered"
+    puts "ECO fix: [eco_buffer_slow_edges 2.0 ecofix_slew_$::eco_round] slow edges buffered"
+    puts "ECO fix: [eco_buffer_macro_pins 0.45 ecofix_macro_$::eco_round] macro pin nets buffered"
     eco_repair_timing 5 0.05
 }
-set eco_fix_round 0
 eco_fix_repair
 eco_close $before fix $::env(ECO_TO) 3 eco_fix_repair

@@ -167,6 +167,19 @@ proc eco_forwarded_outputs {} {
     return [get_ports {sb_tx_data* nb_tx_data* dram_cke dram_cs_n* dram_ras_n dram_cas_n dram_we_n dram_ba* dram_addr* dram_dqm dram_dq*}]
 }
 
+# Return the setup margin and the hold margin of the current round of
+# eco_close. Each round is routed and extracted again, and a repaired path
+# then read up to 0.38 ns worse than repair had seen it (the edited nets'
+# old wires, the reroute and its antenna diodes), so later rounds repair
+# with more margin.
+set ::eco_round 1
+proc eco_setup_margin {} {
+    return [expr {0.1 + 0.2 * ($::eco_round - 1)}]
+}
+proc eco_hold_margin {first} {
+    return [expr {$first + 0.05 * ($::eco_round - 1)}]
+}
+
 # Repair setup (unless setup_passes is 0), then hold, with both corners loaded. The dram_dq read paths
 # cannot be met on the board model and stay out of both. In func and bist the
 # outputs timed against the forwarded clocks and the half_clk paths stay out of
@@ -175,13 +188,14 @@ proc eco_forwarded_outputs {} {
 # corner too, so they are judged with one corner loaded. Shift has only the
 # tester's clock and keeps them all.
 proc eco_repair_timing {setup_passes hold_margin} {
+    set hold_margin [eco_hold_margin $hold_margin]
     set divided [expr {[llength [get_clocks -quiet half_clk]] > 0}]
     if {$setup_passes > 0} {
         set_false_path -setup -from [get_ports dram_dq*]
         if {$divided} {
             set_false_path -setup -to [eco_forwarded_outputs]
         }
-        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes $setup_passes -verbose
+        repair_timing -setup -setup_margin [eco_setup_margin] -repair_tns 100 -max_passes $setup_passes -verbose
     }
     set_false_path -hold -from [get_ports dram_dq*]
     if {$divided} {
@@ -287,6 +301,7 @@ proc eco_close {before name to rounds repair} {
             set before [eco_snapshot]
             remove_fillers
             global_route -start_incremental
+            set ::eco_round $round
             uplevel #0 $repair
         }
         set violations [eco_route_changed $before ${name}_$round]
