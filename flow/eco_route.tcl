@@ -204,6 +204,34 @@ proc eco_repair_timing {setup_passes hold_margin} {
         set_false_path -hold -from [get_clocks half_clk]
     }
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0.1 -max_buffer_percent 5 -verbose
+    eco_mend_hold 0.0 ecomend_$::eco_round
+}
+
+# Put a delay cell in front of each register or macro pin whose hold slack is
+# still under margin ns after repair_timing, where its setup slack is at
+# least 1 ns. Repair can stop with such endpoints left: in one round it found
+# u_nb_rx/_685_/D at -0.106 ns in shift at the slow corner and ended without
+# an edit. Return the number of delay cells.
+proc eco_mend_hold {margin prefix} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port]} continue
+        lappend pins [get_full_name $pin]
+    }
+    set count 0
+    foreach name [lsort -unique $pins] {
+        set setup [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1]
+        if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 1.0} {
+            puts "ECO: hold at $name left, too little setup slack"
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+        puts "ECO: delay cell in front of $name"
+        incr count
+    }
+    return $count
 }
 
 # Legalize the cells that are new or resized since the snapshot, route their
