@@ -167,17 +167,18 @@ proc eco_forwarded_outputs {} {
     return [get_ports {sb_tx_data* nb_tx_data* dram_cke dram_cs_n* dram_ras_n dram_cas_n dram_we_n dram_ba* dram_addr* dram_dqm dram_dq*}]
 }
 
-# Return the setup margin and the hold margin of the current round of
-# eco_close. Each round is routed and extracted again, and a repaired path
-# then read up to 0.38 ns worse than repair had seen it (the edited nets'
-# old wires, the reroute and its antenna diodes), so later rounds repair
-# with more margin.
+# Return the setup margin of the current round of eco_close. Each round is
+# routed and extracted again, and a repaired path then read up to 0.38 ns
+# worse than repair had seen it (the edited nets' old wires, the reroute and
+# its antenna diodes), so later rounds repair setup with more margin. Hold
+# keeps its margin: 0.15 ns in the third functional round put 494 delay
+# cells on paths that extraction had seen met.
 set ::eco_round 1
 proc eco_setup_margin {} {
     return [expr {0.1 + 0.2 * ($::eco_round - 1)}]
 }
 proc eco_hold_margin {first} {
-    return [expr {$first + 0.05 * ($::eco_round - 1)}]
+    return $first
 }
 
 # Repair setup (unless setup_passes is 0), then hold, with both corners loaded. The dram_dq read paths
