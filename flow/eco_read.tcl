@@ -11,7 +11,8 @@
 # corner with maximum RC and that edge, and repairs hold on the paths that
 # dram_rclk launches alone, the dram_dq inputs among them, with 0.15 ns of
 # margin for the check's own extraction (resistance x1.17 as well). Setup on
-# the same model has over 5 ns to spare.
+# the same model has over 5 ns to spare. Weak drivers on setup paths that
+# still fail at that corner get a buffer first.
 set eco_mode func
 set eco_from $::env(ECO_FROM)
 set eco_name read
@@ -20,6 +21,7 @@ set eco_read_edge [dict get {slow 2.0} slow]
 source flow/eco_setup.tcl
 
 proc eco_repair_read_hold {} {
+    puts "ECO read: [eco_mend_setup 0.8 ecomend_setup_$::eco_round] weak drivers on failing setup paths buffered"
     set others {}
     foreach clock [all_clocks] {
         if {[get_name $clock] ne "dram_rclk"} {

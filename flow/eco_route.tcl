@@ -235,6 +235,40 @@ proc eco_mend_hold {margin prefix} {
     return $count
 }
 
+# Give each driver on a failing setup path whose edge is over limit ns a
+# buf_8 beside it, where it drives at most 8 loads. A weak gate on a long
+# wire is what repair_timing leaves: after three functional rounds, a
+# sg13g2_a21oi_2 drove 0.23 pF to a cmd_queue flop with a 1.48 ns edge and
+# the path missed by 0.14 ns. Return the number of buffers.
+proc eco_mend_setup {limit prefix} {
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            if {[get_property $pin slew_max] > $limit} {
+                lappend drivers [get_full_name $pin]
+            }
+        }
+    }
+    set count 0
+    foreach name [lsort -unique $drivers] {
+        set driver [sta::sta_to_db_pin [get_pins $name]]
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock] || [$master isPad]} continue
+        set loads [lsearch -all -inline -not [lmap iterm [[$driver getNet] getITerms] \
+            {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+        if {[llength $loads] == 0 || [llength $loads] > 8} continue
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [eco_timer_pins $loads] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+        puts "ECO: $name on a failing path buffered"
+        incr count
+    }
+    return $count
+}
+
 # Legalize the cells that are new or resized since the snapshot, route their
 # nets again, repair the antennas that the new wires make, fill the rows and
 # return the number of detailed-route violations. global_route
