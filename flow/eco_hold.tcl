@@ -34,8 +34,10 @@ proc eco_repair_half_hold {} {
     }
     set_false_path -hold -from [get_clocks $unrelated] -to [get_clocks $unrelated]
     set_false_path -hold -to [eco_forwarded_outputs]
+    if {$::eco_round > 1} {
+        eco_mend_hold 0.0 ecomend_half_$::eco_round
+    }
     repair_timing -hold -hold_margin [eco_hold_margin 0.05] -setup_margin 0.1 -max_buffer_percent 5 -verbose
-    eco_mend_hold 0.0 ecomend_half_$::eco_round
 }
 if {$eco_mode eq "func" && [llength $timing_corners] == 1} {
     set repair eco_repair_half_hold

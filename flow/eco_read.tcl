@@ -29,8 +29,10 @@ proc eco_repair_read_hold {} {
         }
     }
     set_false_path -hold -from [get_clocks $others]
+    if {$::eco_round > 1} {
+        eco_mend_hold 0.1 ecomend_read_$::eco_round
+    }
     repair_timing -hold -hold_margin [eco_hold_margin 0.15] -setup_margin 0.5 -max_buffer_percent 2 -verbose
-    eco_mend_hold 0.1 ecomend_read_$::eco_round
 }
 eco_repair_read_hold
 eco_close $before read $::env(ECO_TO) 3 eco_repair_read_hold

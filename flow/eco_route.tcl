@@ -204,15 +204,18 @@ proc eco_repair_timing {setup_passes hold_margin} {
         set_false_path -hold -to [get_clocks half_clk]
         set_false_path -hold -from [get_clocks half_clk]
     }
+    if {$::eco_round > 1} {
+        eco_mend_hold 0.0 ecomend_$::eco_round
+    }
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0.1 -max_buffer_percent 5 -verbose
-    eco_mend_hold 0.0 ecomend_$::eco_round
 }
 
 # Put a delay cell in front of each register or macro pin whose hold slack is
-# still under margin ns after repair_timing, where its setup slack is at
-# least 1 ns. Repair can stop with such endpoints left: in one round it found
-# u_nb_rx/_685_/D at -0.106 ns in shift at the slow corner and ended without
-# an edit. Return the number of delay cells.
+# under margin ns, where its setup slack is at least 1 ns. It runs ahead of
+# repair_timing in the rounds after the first, on the fresh extraction:
+# repair found u_nb_rx/_685_/D at -0.129 ns in shift at the slow corner and
+# ended without an edit, and the session's timing after repair_timing no
+# longer showed the miss. Return the number of delay cells.
 proc eco_mend_hold {margin prefix} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
