@@ -398,8 +398,12 @@ foreach branch $early_nets {
 # pointer synchronizers above all, until it comes after the receive clock at
 # the capture flops. Hung on the trunk, they were clocked 0.8 ns before the
 # capture flops, so a UI could reach them one core cycle late, which put
-# northbound pass-through at 10.05 cycles.
-set receive_target 2.4
+# northbound pass-through at 10.05 cycles. The target counts from the clock
+# ports at placement; after routing, at the slow corner, the receive clocks
+# reached their capture flops 2.4 ns after their ports, and a target of 2.4 ns
+# put these flops 0.04 ns before them (run release_3). The target keeps
+# 0.35 ns of margin over that for routing.
+set receive_target 2.75
 set receive_loads [dict create]
 foreach rx_clock {sb_rx_clk nb_rx_clk} {
     foreach pin [receive_sampling_pins $rx_clock] {
