@@ -24,8 +24,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# The model adds a port collision check to the kit's behavioural core
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_2p_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Pad ring timing views, at the core voltage of each standard-cell corner
 [[corner]]

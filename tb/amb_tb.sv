@@ -983,6 +983,7 @@ module amb_tb;
     rst_n = 0;
     wait_core_cycles(8);
     check_reset_outputs();
+    sram_model_pkg::check_collisions = 1;
     rst_n = 1;
     dut_model.reset();
     unanswered_reads.delete();

@@ -1527,6 +1527,7 @@ task automatic run(string name);
       rst_n = 0;
       wait_core_cycles(8);
       check_reset_outputs();
+      sram_model_pkg::check_collisions = 1;
       rst_n = 1;
       run_bist();
     end
@@ -1638,6 +1639,7 @@ task automatic run(string name);
 
       // scan mode entered and left in traffic
       reset_in_traffic(32, 333);
+      sram_model_pkg::check_collisions = 0;
       test_mode = 1;
       sdram_active = 0;
       wait_core_cycles(8);

@@ -3,15 +3,16 @@
 TB_BUILD := build/tb
 TB_RUNS := workload idle quarter bist retrain skew errors collisions refresh return_clock core_reset modes
 TB_PERIOD_NS ?= 7.27
-TB_FILES := model/amb_model_pkg.sv tb/sdram_model.sv tb/amb_tb.sv
+TB_FILES := tb/sram_2p_model.sv model/amb_model_pkg.sv tb/sdram_model.sv tb/amb_tb.sv
 
-# Kit cell, pad and SRAM models, for the bench build only
+# Kit cell, pad and SRAM core models, for the bench build only. The SRAM
+# macro itself is tb/sram_2p_model.sv, which adds a collision check to the
+# kit's core.
 TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TB_KIT_MODELS := \
 	$(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(TB_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-	$(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # The design under test; override to build the bench around another model of the chip
@@ -57,7 +58,7 @@ bench-depth:
 	@for depth in 8 24; do \
 		mkdir -p $(TB_BUILD)/depth$$depth; \
 		sed "s/amb_chip dut (/amb_chip #(.QUEUE_DEPTH($$depth)) dut (/" tb/amb_tb.sv > $(TB_BUILD)/depth$$depth/amb_tb.sv; \
-		$(TB_VERILATOR) --Mdir $(TB_BUILD)/depth$$depth/obj -o amb_tb model/amb_model_pkg.sv tb/sdram_model.sv \
+		$(TB_VERILATOR) --Mdir $(TB_BUILD)/depth$$depth/obj -o amb_tb tb/sram_2p_model.sv model/amb_model_pkg.sv tb/sdram_model.sv \
 			$(TB_BUILD)/depth$$depth/amb_tb.sv $(TB_DUT) > $(TB_BUILD)/depth$$depth/build.log 2>&1 \
 			|| (tail -20 $(TB_BUILD)/depth$$depth/build.log; exit 1); \
 		$(TB_BUILD)/depth$$depth/obj/amb_tb +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/depth$$depth/workload.log 2>&1; \

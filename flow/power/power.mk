@@ -7,13 +7,13 @@ POWER_SPEF ?=
 POWER_RUNS := idle quarter workload
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Kit models of the combinational cells, pads and SRAM. The sequential cells
-# come from flow/power/sim_cells.v and are taken out of the kit's file.
+# Kit models of the combinational cells, pads and SRAM core. The sequential
+# cells come from flow/power/sim_cells.v and are taken out of the kit's file,
+# and the SRAM macro model comes with the testbench files.
 POWER_MODELS := \
 	$(POWER_SIM)/sg13g2_stdcell_kit.v \
 	$(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(POWER_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 POWER_VERILATOR := verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
