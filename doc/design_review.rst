@@ -300,7 +300,7 @@ corrected. These findings came from that review.
      - ``make power-breakdown`` and ``make power-budget``
        (runs/power_breakdown.rst, runs/power_tree_trial.rst,
        runs/power_refresh_gate_trial.rst). Not met: the always-on set alone
-       is 27.0% of full load in run ``release_3``
+       is 27.4% of full load in run ``release_4``
    * - P3
      - The sign-off model drives the read data from a ``sg13g2_buf_8`` into
        the write direction's 10 pF after the 8.0 ns that already contain the
@@ -310,7 +310,7 @@ corrected. These findings came from that review.
        ECO repairs the read data's hold with that edge, and the
        read-direction items of ``dram_dq`` stay open as items of the tool
      - ``make check-read-path`` at the slow and fast corners
-       (runs/read_path.rst, runs/final_4.rst)
+       (runs/read_path.rst, runs/final_4.rst, runs/final_5.rst)
    * - P4
      - The ``dram_dq`` pad pins carry 10.39 pF against the 10 pF to which the
        kit's bidirectional pads are characterized
