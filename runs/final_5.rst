@@ -149,6 +149,20 @@ Not checked, and what went wrong
   collision check, and mutant 93 survived there (29 of 30, 19 of 20). In
   the record at 646f7e6 it is caught (29 of 30, 20 of 20), and bench,
   gatesim and macros pass with the new model.
-- A ``make signoff`` at 646f7e6 from a clean checkout was not run. It would
-  build the same layout only if the flow repeats exactly at 8 threads,
-  which this pass did not test.
+- The project's checks of run ``release_4_repeat`` were still running when
+  this record was written; its databases are those of ``release_4``.
+
+Repeat at the recorded commit
+-----------------------------
+
+``release_4_repeat`` is the same ``make signoff SIGNOFF_ARGS=--record
+THREADS=8 CPUS=0-7`` on a clean clone of commit c6fb715, which holds the
+pending list of the record and this record. Its placed, routed, ECO and
+final databases are byte for byte those of ``release_4``, and its GDS is
+equal in content (KLayout's layout comparison; only the time stamps
+differ). Its own sign-off step gave the verdict in one invocation, with
+``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   SIGNOFF OPEN amb_chip (not signed off): 26 passed; open: slack, electrical

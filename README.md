@@ -35,8 +35,11 @@ The run's own sign-off step said SIGNOFF FAIL, only because the pending
 list of 06ad9ae still held a row (hold in shift at the slow corner) under
 which nothing failed any more; commit 646f7e6 removed it. Between the two
 commits only the bench's SRAM model, the sign-off configuration's macro
-model and the pending list changed, none of which a flow stage reads. A
-clean `make signoff` at 646f7e6 was not run.
+model and the pending list changed, none of which a flow stage reads. Run
+`release_4_repeat`, the same `make signoff` on a clean clone of commit
+c6fb715, built databases identical to those of `release_4` (the routed and
+final databases byte for byte, the GDS equal in content), and its own
+sign-off step gave SIGNOFF OPEN with the same recorded figures.
 
 Since run `release_3`, the tree stage aims the flops that sample the
 receive domains 0.35 ns later, which closed the northbound pass-through,
