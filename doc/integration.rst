@@ -11,8 +11,10 @@ and what the hand-off contains. Pins and registers are specified in
 with its edge, clock and budget is listed in *Fling-AMB pin list*.
 
 The chip is not signed off. The figures below are those of run
-``release_2``, and the misses that still stand are listed under *Open
-items*.
+``release_4``, the layout of release 1.0.1. Every register path meets setup
+and hold in every mode at every corner (worst setup +0.0095 ns and worst
+hold +0.024 ns, both at the slow corner), and the misses that still stand
+are listed under *Open items*.
 
 Hand-off views
 --------------
@@ -136,7 +138,8 @@ whole SDRAM cycle, is absorbed by calibration, which measures the whole round
 trip.
 
 Note that every bidirectional pad of the kit is characterized to 10 pF, and
-the ``dram_dq`` pad pin carries 10.39 pF with its own capacitance and wire.
+the ``dram_dq`` pad pin carries up to 10.39 pF with its own capacitance and
+wire (run ``release_4``).
 Keep the board load of ``dram_dq`` at or below the 10 pF of the model.
 
 Clocks along the chain
@@ -307,11 +310,13 @@ drive ``rst_n`` low, clear ``test_mode`` and release ``rst_n``.
 Power and IR drop
 -----------------
 
-The table gives run ``release_2``: core power (cells and macros, pads
-excluded) at the typical corner on the final netlist with extracted
-parasitics, from the testbench's workload runs, and the static IR drop of
-each rail with 1.25 times that power on the core grid. The SRAM power comes
-from the macro's typical Liberty view only, so the figures are estimates.
+The table gives run ``release_4`` at the typical corner on the final netlist
+with extracted parasitics, from the testbench's workload runs. Core power is
+that of ``make power-budget``: cells, macros and the input pads' drive of
+core nets, with the pad cells left out. The static IR drop of each rail is
+that of ``make workload-ir``, with 1.25 times the power of the cells and
+macros (5.07, 7.27 and 11.95 mW) on the core grid. The SRAM power comes from
+the macro's typical Liberty view only, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -321,23 +326,23 @@ from the macro's typical Liberty view only, so the figures are estimates.
      - ratio to full load (limit)
      - IR drop at 1.25 times, ``VDD`` and ``VSS`` (limit 2%)
    * - full load (``workload``, a read return in every northbound frame)
-     - 11.68 mW
+     - 12.01 mW
      - 100%
-     - 0.415% and 0.383%
+     - 0.229% and 0.318%
    * - one read frame in four (``quarter``)
-     - 7.07 mW
-     - 60.5% (45%)
-     - 0.389% and 0.353%
+     - 7.32 mW
+     - 61.0% (45%)
+     - 0.193% and 0.220%
    * - idle (``idle``, idle frames both ways, refresh running)
-     - 4.91 mW
-     - 42.1% (20%)
-     - 0.377% and 0.339%
+     - 5.13 mW
+     - 42.7% (20%)
+     - 0.181% and 0.206%
    * - scan shift, every chain flushed
-     - 12.71 mW
+     - 12.8 mW
      -
-     - 0.141% and 0.127% at its own power
+     - 0.121% and 0.128% at its own power
 
-Sign-off's own IR check gives 0.095% (1.15 mV) on ``VDD`` at the workload's
+Sign-off's own IR check gives 0.094% (1.13 mV) on ``VDD`` at the workload's
 power. Its method spreads the power over the grid, while ``make
 workload-ir`` puts each instance's power on its own pins, so the two differ;
 both are far under the limit.
@@ -345,38 +350,28 @@ both are far under the limit.
 Open items
 ----------
 
-These misses stand after run ``release_2``, each with its figure.
+These misses stand after run ``release_4``, each with its figure. Every
+other item of sign-off passes, and ``signoff/pending`` lists each open item
+with its cause.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run ``release_2``
+     - figure, run ``release_4``
      - cause
    * - read-data setup under the sign-off's port model
-     - -3.21 to -3.44 ns on the eight ``dram_dq`` inputs at the slow corner
+     - up to -4.24 ns on the eight ``dram_dq`` inputs at the slow corner
+       (31.44 ns in all), up to -0.064 ns on two of them at the typical
+       corner
      - the model drives the read data from a ``sg13g2_buf_8`` into the write
        direction's 10 pF after the 8.0 ns that already contain the board.
-       With the SDRAM's own edge the read path meets setup by 5.34 ns
-   * - read-data hold with the SDRAM's own edge
-     - -0.18 ns on ``dram_dq[1]`` at the slow corner (+0.49 ns fast)
-     - the read capture's clock gate delays the capture clock, and the
-       ``dram_dq`` inputs get no hold repair
+       With the SDRAM's own edge the read path meets setup by 4.54 ns and
+       hold by 0.259 ns at the slow corner (5.81 and 0.668 ns at the fast)
    * - pad loads
-     - 10.39 pF on the ``dram_dq`` pad pins against the pads' 10 pF tables
+     - 10.36 to 10.39 pF on the ``dram_dq`` pad pins against the pads'
+       10 pF tables
      - the SDRAM's 10 pF with the pad's own capacitance and wire
-   * - register setup at the slow corner
-     - -0.60 ns on three ``mbist`` paths, -0.04 ns on two command-queue
-       inputs
-     - repair did not reach the ``mbist`` paths; hold delay cells on the
-       phase flop's fanout
-   * - hold
-     - -0.10 ns on two scan-data hops in every mode; -0.34 ns on twelve
-       receive inputs in shift at the slow corner
-     - left after the hold ECOs
-   * - read-buffer macro pin slew
-     - 0.620 ns against 0.595 ns at the slow corner
-     - a net below the ECO's slow-edge threshold
    * - idle and quarter-load power
-     - 42.1% and 60.5% of full load (limits 20% and 45%)
+     - 42.7% and 61.0% of full load (limits 20% and 45%)
      - the logic that must run at idle, and the clock tree

@@ -52,7 +52,7 @@ change.
 | full-load throughput (`read_return_cycles`) | 24 core cycles | 24 | sign-off bench, `release_4`, 646f7e6 |
 | southbound pass-through, RTL pin to pin (`sb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 | `release_4`, 646f7e6 |
 | northbound pass-through, RTL pin to pin (`nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 8.03 | `release_4`, 646f7e6 |
-| pass-through with pad and clock delays from timing | 10 core cycles | 7.97 southbound, 9.01 northbound | `make check-pass-latency`, `release_4`, 06ad9ae |
+| pass-through with pad and clock delays from timing | 10 core cycles | 7.97 southbound, 9.01 northbound at the testbench's start phase; 9.9 northbound at the worst start phase (*Fling-AMB specification*, Pass-through latency) | `make check-pass-latency`, `release_4`, 06ad9ae |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.2% lines, 98.5% branches; 29 of 30 and 20 of 20 | `release_4`, 646f7e6 |
 | gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24, `modes` and memory BIST included | `release_4`, 646f7e6 |
 | setup slack, every mode, slow and typical corner | 0 | every register path met (worst +0.0095 ns at the slow corner); the eight `dram_dq` read inputs miss by up to 4.24 ns at the slow corner and two by up to 0.064 ns at the typical corner under the tool's port model (`tool:`); +4.54 ns with the SDRAM's own edge (`make check-read-path`) | `release_4`, 646f7e6 |
@@ -164,24 +164,21 @@ change.
 - `signoff/pending` lists every open sign-off item with its figure and
   cause.
 
-## Release 1.0
+## Releases
 
-Release 1.0 (git tag `v1.0`) is commit a9e94ed, the commit at which run
-`release_2` ran `make signoff SIGNOFF_ARGS=--record`, with its layout from
-the stages described under *Status*. It is not signed off: the verdict is
-SIGNOFF OPEN, and `signoff run --release` was not run, because nothing may
-be open for it. What it contains: the GDS with seal ring and fill, the
-hand-off views of `make views` (LEF, Liberty at three corners, netlists,
-SPEF at three corners, the SDC of each mode), the pin list (doc/pins.rst)
-and the integration notes (doc/integration.rst). These stand as listed
-misses, each with its best figure and cause in `signoff/pending`: the
-read-data setup under the tool's port model (-3.44 ns; +5.34 ns with the
-SDRAM's edge), the read-data hold with the SDRAM's edge at the slow corner
-(-0.18 ns), three BIST-controller paths (-0.60 ns) and two command-queue
-inputs (-0.04 ns) in setup, two scan-data hops (-0.10 ns) and twelve receive
-inputs in shift (-0.34 ns) in hold, two macro pins' slew (0.620 ns against
-0.595 ns), the `dram_dq` pad load (10.39 pF against 10 pF), and the power
-ratios (42.1% and 60.5% against 20% and 45%).
+| version | commit | run of record | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | a9e94ed | `release_2` | SIGNOFF OPEN | first full pass to GDS with seal ring and fill, with the hand-off views, the pin list and the integration notes |
+| 1.0.1 | c6fb715 | `release_4_repeat` | SIGNOFF OPEN | same RTL with every register path met, hold closed in shift, pass-through 9.01 cycles northbound |
+
+Git tags are not carried with the repository, so this table is the record
+of each release. A release is the layout and hand-off of its run of record:
+the GDS with seal ring and fill, the views of `make views`, the pin list
+(doc/pins.rst) and the integration notes (doc/integration.rst). Neither
+release is signed off. `signoff run --release` was not run, because nothing
+may be open for it, and every miss of a release stands with its figure and
+cause in `signoff/pending` at its commit. Those of 1.0.1 are listed under
+*Open* above.
 
 ## Layout of the repository
 
@@ -217,10 +214,13 @@ The Murphi models need the Debian package rumur.
 | `make model` | the Murphi models (outside CI) |
 | `make image` | the layout picture of the placed design |
 
-`build/` holds every generated file. A whole `make signoff THREADS=8` from
-a clean `build/` takes about two hours and forty minutes on 8 cores:
-routing with its antenna repair about 50 minutes, the ECOs about 55,
-sign-off about 25 and the project's checks about 25 (run `release_4`). The
+`build/` holds every generated file. A whole `make signoff THREADS=8`
+from a clean `build/` takes 2 h 31 min to 2 h 37 min on an otherwise idle
+15-core machine (runs `release_4_repeat` and `release_4`), and up to
+4 h 36 min when other jobs share the machine (a clean `make signoff
+THREADS=8 CPUS=0-7` of commit deb11f0). In run `release_4`, routing with
+its antenna repair took about 50 minutes, the
+ECOs about 55, sign-off about 25 and the project's checks about 25. The
 flow's result can differ with the thread count, so give `THREADS`
 with every run that is compared with another. Note that
 `make signoff` calls `make views` and the power targets again, which
