@@ -363,3 +363,72 @@ before the next full run, against the specification and the RTL.
      - the flags take the registered CRC result, and the data flag the drop
        state
      - every bench run; workload power in the next run
+
+Review of the power-recovery change
+-----------------------------------
+
+After release 1.0 the plan moved the work that runs at idle onto two
+half-rate branches whose gates stand beside the root buffer, so that at idle
+the full-rate tree ends at the root. These findings came from the review of
+that change, before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The rows that keep their rate under the change (receive trees and
+       flops, the repeat, merge and transmit flops) and the rest that stays
+       at idle come to more than the 1.61 mW that idle may draw, and 1.83 mW
+       of idle lies outside the always-on set as the breakdown marks it
+     - serious
+     - the specification budgets every row that runs at idle and gives the
+       floor of the structure with the item that sets it. The targets stay,
+       and a miss stays listed with its best figure and the floor
+     - the floor table (*Fling-AMB specification*, Power), then the trial
+       tree's breakdown (runs/power_recovery_trial.rst) and the final
+       netlist's
+   * - Q2
+     - Northbound pass-through is 9.01 cycles at the testbench's start phase
+       but 9.9 at the worst, so it has 0.1 cycles of margin. Pointer
+       synchronizers on a half-rate clock take it to 10.88 cycles
+     - serious
+     - the pointer synchronizers stay at full rate on short branches of
+       their own
+     - ``make check-pass-latency``, and the worst-phase figure in the
+       README beside the testbench's
+   * - Q3
+     - The repeat register loads on one set of alternate core edges and the
+       transmit register on the other, one cycle later. Under one half-rate
+       gate that step takes two cycles, and northbound comes to 10.01 cycles
+       at the testbench's phase
+     - serious
+     - two always-on root gates, ``half_clk`` and ``repeat_clk``, one for
+       each set of edges
+     - ``nb_pass_cycles`` and the pass-through check
+   * - Q4
+     - Seven gates at the root gave 1.48 to 3.57 ns of insertion at
+       placement, and routing adds about 0.1 ns. The deframer's slot
+       registers would pass three gates
+     - moderate
+     - no sink passes more than two gates below the root buffer, a third
+       level becomes load-enable multiplexers, and a trial tree of the whole
+       structure must show 3.4 ns or less before routing
+     - ``make insertion`` on the trial tree and on the final database
+   * - Q5
+     - In a return-path reset during traffic no read is expected for 32
+       SDRAM cycles, so a gated return tree leaves the domain's reset
+       synchronizer without an edge, and the domain stays in reset. A read
+       after idle fails the same way through the post FIFO's pointer
+       synchronizer, and the gate opens with no cycle to spare at tRCD 1
+     - moderate
+     - the slot counter, the domain's reset synchronizer, the post FIFO's
+       write-pointer synchronizer and the gate's enable logic (about 15
+       flops) keep an ungated return branch, and the specification states
+       the gate's lead over beat 0 at tRCD 1
+     - ``return_clock`` and ``idle`` on the final netlist, and a read at
+       tRCD 1 where the SDRAM model allows it
