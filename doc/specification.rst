@@ -1241,11 +1241,12 @@ Power
 
 Core power (cells and macros, pads excluded) must be at most 20% of the
 ``workload`` run's at idle and at most 45% with one read frame in four
-(``quarter``). The budget below is an estimate. It was computed at the
-typical corner (1.2 V, 25 C) on the placed netlist without scan, from the
-zero-delay activity of the three testbench runs, and the clock tree did not
-exist yet. The columns give the RTL before the unit gating (commit
-``351faa6``) and after it (commit ``9451a30``), in mW.
+(``quarter``). Every figure is at the typical corner (1.2 V, 25 C) on the
+activity of those testbench runs and of ``idle``.
+
+The first budget was computed on the placed netlist without scan, before
+the clock tree existed, for the RTL before the unit gating (commit
+``351faa6``) and after it (commit ``9451a30``), in mW:
 
 =============================  ===========  ==========  ==============  =============  ===============  ==============
 group                          idle before  idle after  quarter before  quarter after  workload before  workload after
@@ -1264,57 +1265,228 @@ core total                           4.679       1.988           7.894          
 ratio to workload                    51.0%       44.1%           86.0%          61.9%
 =============================  ===========  ==========  ==============  =============  ===============  ==============
 
-Neither limit is met. The gating removed the clocks that ran without work,
-and both totals fell by about half, but the set that the architecture needs
-at idle still draws about 1.6 mW. It contains the receive capture and FIFOs,
-the repeat and merge registers, the transmit registers, the frame check, the
-tick gate, the synchronizers, the return capture and slot counter, the clock
-trunk and the root gates. On its own that is 36% of the gated workload of
-about 4.5 mW, so no further gating brings idle to 20%. One read frame in four
-adds about 0.8 mW to idle, so quarter load would stay near 53% even with idle
-at the always-on set alone. The architecture's own remedy, the core side of
-the repeaters on ``half_clk``, would break the northbound pass-through budget,
-which has 0.15 cycles left (*Pass-through latency*). Meeting the ratios
-therefore needs a change of the target or of the architecture.
+Unit gating halved every workload, but the ratios stayed far above their
+limits. On the final netlist with extracted parasitics, run ``release``
+measured idle at 40.7% and quarter load at 59.6% (4.59, 6.72 and 11.27 mW),
+run ``release_2`` 42.1% and 60.5%, and run ``release_4`` 42.7% and 61.0%
+(5.126, 7.323 and 12.013 mW). Quarter load adds 0.319 of the workload's
+access power in run ``release_4``, not 0.25, so the budget is idle at most
+19% of full load and an access increment of at most 0.32. Three attempts
+worked on gates that are closed at idle and did not move the ratios: unit
+gating, the branch gates moved to the root of the tree
+(runs/power_tree_trial.rst), and the refresh timers on a gate of their own
+(runs/power_refresh_gate_trial.rst).
 
-On the final netlist of run ``release``, with extracted parasitics, idle
-came to 40.7% and quarter load to 59.6% (4.59, 6.72 and 11.27 mW). The clock
-tree added about 2.6 mW at idle and 6.8 mW at full load. Because quarter load
-added 0.318 of the workload's access power, not 0.25, the budget is idle at
-most 19% of full load and an access increment of at most 0.32, which puts
-quarter load under 45%. The table gives that run by branch
-(runs/power_breakdown.rst) against this budget, in mW.
+Power-recovery structure
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-==================================================  ======  ========  ================
-branch                                                idle  workload  budget
-==================================================  ======  ========  ================
-``core_clk`` pad net and ungated trunk                1.159     1.159  always on
-receive and return clock pad nets and trees           0.455     0.454  always on
-trees of the always-on gates                          0.534     0.534  always on
-flops of the always-on units                          0.295     0.301  always on
-hold cells, buffers and logic of those units          0.301     0.308  always on
-always-on set                                         2.744     2.756  at most 2.14
-tree under the scheduler gate                         0.199     2.156  closed after each access
-tree under the south gate                             0.001     0.885  closed after each access
-tree under the ``dram_rclk`` burst gate               0.000     0.538  closed after each burst
-rest of the core                                      1.645     4.938
-core total                                            4.589    11.273
-==================================================  ======  ========  ================
+The table budgets every row of the final netlist of run ``release_4`` that
+draws power at idle, from ``make power-breakdown`` (``power_branches.txt``,
+``idle_branches.txt`` and the ``*_units.txt`` of the unit budget) and the
+routed wire of each branch and unit. Its last column is the floor of the
+planned structure, derived below. Counts are per core cycle where they are
+flops clocked, and unit figures are at idle.
 
-The always-on set alone is 24.3% of full load, so idle cannot reach 19%
-while that set stays as it is. Two attempts at the ratio have been made:
-unit gating (the table above), and branch gates moved to the root of the
-tree so that a closed gate also stops its trunk, which a trial tree showed
-to save nothing (runs/power_tree_trial.rst). The next lever is the always-on
-set itself: a frame check that folds each UI into the CRC without storing an
-idle frame's payload, and more per-UI work on ``half_clk`` where the
-pass-through budget allows it.
+.. list-table::
+   :header-rows: 1
 
-Run ``release_2`` (runs/final_3.rst) measured idle at 42.1% and quarter load
-at 60.5% (4.91, 7.07 and 11.68 mW), with an access increment of 0.318 and the
-always-on set at 26.3% of full load. The check-stage enables of the branch
-gates and the gated read capture changed these figures little; the tree and
-its delay cells set them.
+   * - row
+     - ``release_4`` at idle
+     - unit figure
+     - idle, mW
+     - floor, mW
+   * - receive clock pads, multiplexers and trees
+     - 28 tree cells, 5.8 mm of wire
+     - 4.9 to 5.6 uW per tree cell, 14.7 uW per mm (68.75 MHz)
+     - 0.280
+     - 0.280
+   * - receive entry gates and their trees
+     - 16 gates, 48 tree cells, 3.6 mm
+     - 2.0 uW per gate, 1.3 uW per tree cell (each open 6% of edges)
+     - 0.110
+     - 0.110
+   * - receive flops
+     - 41.0 flops clocked
+     - 8.8 uW per flop clocked each cycle
+     - 0.361
+     - 0.361
+   * - receive hold cells, buffers and logic
+     - 47.0 mm of data wire
+     - 1.0 uW per mm of data wire
+     - 0.174
+     - 0.174
+   * - repeat, merge and transmit flops
+     - 29.1 flops clocked
+     - 6.6 to 7.1 uW (repeat, merge), 11.7 to 13.1 uW (transmit, with the
+       output pad's input)
+     - 0.250
+     - 0.250
+   * - repeat, merge and transmit buffers and logic
+     - 30.7 mm of data wire
+     - 2.5 uW per mm of data wire
+     - 0.134
+     - 0.134
+   * - link pad-net buffers and data input pads
+     - 55 buffers
+     -
+     - 0.121
+     - 0.121
+   * - ``core_clk`` pad net and ungated trunk
+     - 120 tree cells, 12.5 mm, 38 flops, 17 gates and 5 other pins
+     - 9.2 uW per tree cell, 29.4 uW per mm, 1.1 uW per pin (full rate)
+     - 1.675
+     - 0.358
+   * - cells of the half-rate gates open at idle
+     - 5 gates
+     - 9.1 to 11.6 uW per gate
+     - 0.050
+     - 0.026
+   * - cells of the other root gates
+     - 14 gates, closed
+     - 2.1 uW per gate clock pin at full rate
+     - 0.024
+     - 0.024
+   * - half-rate trees (``u_half_gate``, ``u_frame_gate``,
+       ``u_sb_repeat``'s gate, ``u_repeat_gate``, ``u_tick_gate``)
+     - 188 tree cells, 12.6 mm, 66 flops and 14 gates
+     - 5.1 to 5.9 uW per tree cell, 14.7 uW per mm (half rate)
+     - 0.673
+     - 0.625
+   * - slot gates under the frame gate
+     - 13 gates
+     - 1.8 uW per gate
+     - 0.024
+     - 0
+   * - ``deframer`` flops, buffers and logic, and its check gate
+     - 12.6 flops clocked
+     - 11.0 uW per flop clocked
+     - 0.234
+     - 0.196
+   * - ``dram_sched``: tick group, flops, buffers and logic, and the tree
+       under ``u_sched_gate``, which refresh opens
+     - 13.8 flops clocked, 519 tree cells open 9% of edges, 87.3 mm of data
+       wire
+     - 7.2 uW per flop clocked
+     - 0.544
+     - 0.544
+   * - ``dram_io``: synchronizers, return domain and logic
+     - 15.3 flops clocked
+     - 8.5 uW per flop clocked
+     - 0.142
+     - 0.142
+   * - ``dram_rclk`` pad net, multiplexers and trees
+     - 16 tree cells, 5.9 mm
+     - 6.2 uW per tree cell
+     - 0.226
+     - 0.075
+   * - ``amb_core`` and chip-level flops and logic
+     - 8.0 flops clocked
+     - 7.7 uW per flop clocked
+     - 0.068
+     - 0.068
+   * - leakage and clock pins of the gated units
+     -
+     -
+     - 0.036
+     - 0.036
+   * - core total
+     -
+     -
+     - 5.126
+     - 3.524
+
+A flop's figure is its unit's flop power over the flops it clocks per core
+cycle. It holds the flop's own internal power and the data it drives, and
+the clock pin's load is counted in the tree above it. A tree cell's figure
+is the internal power of the tree's cells over their number, and a pin's is
+the trunk's switching power that is not wire, over its sink and cell input
+pins. Clock wire is 0.148 pF per mm (1.856 pF over the trunk's 12.5 mm), so
+at 1.2 V a millimetre of it costs 29.4 uW at full rate and 14.7 uW at half
+rate. Data wire is 0.14 to 0.16 pF per mm, about 0.11 pJ per mm for each
+transition, so a millimetre that toggles on every core edge would cost
+about 15 uW. The data-wire figures in the table are the measured wire
+switching power of each unit at idle over its wire.
+
+The lengths are the routed lengths of every net of the final database of
+run ``release_4`` (``build/flow/6_final.odb``), from ``dbWire::getLength`` in
+``flow/power/wire_lengths.py``. ``flow/power/wires.tcl`` then puts each net
+into the branch of its driver by the breakdown's own rules (a clock net by
+the gate, multiplexer or pad above it through buffers, a data net by the unit
+of its driver), and gives its wire capacitance from the sign-off SPEF at the
+typical corner and its switching power as half the wire capacitance times
+1.2 V squared times the transition density of its driver in the ``idle``
+dump. Run both with one thread::
+
+    POWER_ODB=$DIR/6_final.odb POWER_DIR=build/wires openroad -python -threads 1 flow/power/wire_lengths.py
+    POWER_RUN=idle POWER_ODB=$DIR/6_final.odb POWER_DIR=build/wires POWER_SPEF=$SPEF \
+        openroad -no_init -threads 1 -exit flow/power/wires.tcl
+
+``POWER_DIR`` must hold the run's dump as ``idle.vcd``, and the table goes to
+``idle_wires.txt``. Both together took a few minutes on the database of
+run ``release_4``.
+
+The limit follows from the access power, 12.013 - 5.126 = 6.887 mW. With it
+kept, idle may draw at most 0.19 / 0.81 of it, 1.61 mW, which puts quarter
+load at (1.61 + 0.319 x 6.887) / (1.61 + 6.887) = 44.8%. A saving in the
+rows that run at idle lowers idle and full load alike, so the 1.61 mW holds
+for any such saving. A change that also lowers the access power lowers the
+limit with it.
+
+Note that the breakdown marks as always-on only the rows whose idle power is
+at least 90% of their full-load power. That set is 3.294 mW, so 1.83 mW of
+idle lies outside it, among them the ``sb_rx`` flops (whose activity grows
+with traffic), the ``half_clk`` tree, the deframer, the scheduler's tree that
+refresh opens and the scheduler's buffers. The table therefore takes every
+row. Idle must fall by 5.126 - 1.61 = 3.52 mW, which is more than the
+always-on set holds.
+
+The planned structure changes these rows:
+
+- The trunk ends at the root cluster (the root buffer, the two half-rate
+  root gates and about 12 closed access root gates) and at short full-rate
+  branches to the 38 flops that the trunk reaches today, which the floor
+  keeps at full rate (the pointer and completion synchronizers, the reset
+  synchronizer, the phase flop and the forwarded-clock dividers among them),
+  and to the four clock multiplexer inputs. The
+  floor assumes 16 tree cells and 4 mm of wire, about 1.6 mm from the pad
+  to the core's centre and the rest to the synchronizers: 0.015 mW of pad
+  net, 16 x 9.2 uW, 4 x 29.4 uW and 72 pins x 1.08 uW, 0.358 mW in all.
+- ``half_clk`` and ``repeat_clk`` replace the five gates open at idle, and
+  the frame gate becomes a second-level gate under one of them: three gate
+  cells, 0.026 mW.
+- The half-rate trees keep their sinks and their draw per sink: the three
+  trees of the repeat edges drive 45 flops for 0.320 mW (7.1 uW per flop)
+  and ``half_clk`` 20 flops and two gate pins for 0.176 mW. The folded frame
+  check loads the payload only for frames with work for this module, which
+  removes 3.5 of the deframer's 12.6 flops clocked per cycle, so its tree
+  falls in proportion to 0.129 mW and its flops to 0.099 mW. The slot gates
+  become load-enable multiplexers under a payload gate that stays closed at
+  idle.
+- The ``dram_rclk`` trees close at idle except an ungated branch to about
+  15 flops: the pad net, both multiplexer cells, 4 tree cells at 6.2 uW,
+  1 mm at 14.7 uW and 20 pins at half rate, 0.075 mW. The return domain
+  already clocks only about 13 flops at idle, so the ``dram_io`` row stays.
+
+Every other row keeps its figure. The floor is 3.524 mW, so with the access
+power kept full load is 3.524 + 6.887 = 10.411 mW, idle 33.8% and quarter
+load (3.524 + 0.319 x 6.887) / 10.411 = 55.0%. The rows that keep their rate set it. The
+receive clock trees, entry gates, flops and logic (0.925 mW), the repeat,
+merge and transmit flops and logic (0.384 mW) and the link pad-net buffers
+(0.121 mW) draw 1.43 mW of the 1.61 mW limit before any clock of the core
+runs, and the scheduler adds 0.544 mW at idle for refresh and its free-running
+counters. The structure can therefore not meet the 19% budget with the tree
+as the tree stage builds it today, and the targets stay as they are.
+
+The floor can still fall, because the trees are larger than their sinks
+need. The frame gate has 87 tree cells for the deframer's 139 flops, and
+the repeat and merge gates have 17 cells each for 18 flops. Part of this
+comes from the 150 ps clock-pin slew bar at the typical corner (the trees
+reach 129 ps in run ``release_4``), and part from the tree stage's settings
+(buffer list, sink clustering and fanout). Half-rate trees built at one cell
+for about eight sinks with 3 mm of wire would draw about 0.17 mW for the
+same sinks, 0.455 mW less, which gives about 3.07 mW, idle 30.8% and
+quarter load 52.9%. Every change is judged by idle power in mW and by both ratios,
+on a trial tree of the placed design before routing.
 
 Protocol models
 ---------------
