@@ -46,7 +46,21 @@ set_timing_derate -late 1.05 -net_delay
 # Every input, ref_clk included, is driven by a sg13g2_buf_8. The clock insertion
 # budget assumes the transition that this gives at the ref_clk pad at the slow
 # corner.
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+# A hand-off timing model sets board_transition_corner and takes the driver's
+# transition at that corner (rising, falling) in place of the driver, because a
+# reader of the model adds its own driver's delay. At the pads these are 0.274
+# and 0.220 ns at the slow corner, measured from 10 to 90%.
+if {[info exists board_transition_corner]} {
+    set driver_transition [dict get {
+        slow_1p08V_125C {0.206 0.165}
+        typ_1p20V_25C   {0.132 0.101}
+        fast_1p32V_m40C {0.085 0.069}
+    } $board_transition_corner]
+    set_input_transition -rise [lindex $driver_transition 0] [all_inputs]
+    set_input_transition -fall [lindex $driver_transition 1] [all_inputs]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+}
 # Link and test outputs drive 5 pF; every pin that drives the SDRAM has the
 # 10 pF board load. dram_rclk is an input and carries no board load.
 set_load 5.0 [all_outputs]

@@ -69,8 +69,16 @@ switch $step {
         puts "Wrote $views_dir/amb_chip_$corner.spef with capacitance x $cap_factor"
     }
     liberty {
-        # Time the functional mode on the corner's SPEF
+        # Time the functional mode on the corner's SPEF, with the board driver's
+        # transition in place of the driver
+        set board_transition_corner $corner
         read_constraints constraints/func.sdc
+
+        # Model the forwarded clocks as outputs clocked by the falling edge of core_clk.
+        # A clock generated on an output port becomes an arc from the port to itself,
+        # and write_timing_model fills the transition that the port never makes on
+        # each edge with an unset value (an INF delay, or 0 less the edge time).
+        delete_generated_clock [get_clocks {sb_tx_clk nb_tx_clk dram_clk}]
         set_propagated_clock [all_clocks]
         read_spef $views_dir/amb_chip_$corner.spef
         report_parasitic_annotation

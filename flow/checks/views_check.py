@@ -105,6 +105,22 @@ def liberty_ports(path):
     return ports
 
 
+def liberty_arcs(path, ports):
+    owner, misplaced, unbounded = None, [], []
+    for line in path.read_text().splitlines():
+        match = re.match(r'\s*pin\("?([^")]+)"?\)', line)
+        if match:
+            owner = match.group(1)
+            continue
+        match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?', line)
+        if match and ports.get(match.group(1)) not in ("input", "inout"):
+            misplaced.append(f"{owner} from {match.group(1)}")
+        match = re.match(r'\s*values\("([^"]*)"\)', line)
+        if match and re.search(r"inf|nan", match.group(1), re.I):
+            unbounded.append(owner)
+    return misplaced, unbounded
+
+
 def verilog_ports(path):
     text = path.read_text()
     header = re.search(r"^module\s+amb_chip\s*\((.*?)\);\n", text, re.S | re.M)
@@ -191,6 +207,13 @@ def main():
         name = f"amb_chip_{corner}.lib"
         if name in present:
             compare(name, liberty_ports(views / name), ports)
+            misplaced, unbounded = liberty_arcs(views / name, ports)
+            if misplaced:
+                fail(f"{name}: {len(misplaced)} arcs not from an input port: {', '.join(misplaced[:4])}")
+            if unbounded:
+                fail(f"{name}: tables that are not finite on {' '.join(sorted(set(unbounded))[:8])}")
+            if not (misplaced or unbounded):
+                print(f"ok   {name}: every arc starts at an input port and every table is finite")
         name = f"amb_chip_{corner}.spef"
         if name in present:
             compare(name, spef_ports(views / name), signals)
