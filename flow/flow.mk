@@ -132,8 +132,10 @@ $(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_f
 $(FLOW_DIR)/5_eco_read.odb: flow/eco_read.tcl flow/read_edge.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_hold.odb
 	$(call eco_step,ECO_FROM=5_eco_hold ECO_TO=5_eco_read,flow/eco_read.tcl,eco_read)
 
+# The final stage's picture is also the README's
 $(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_read.odb
 	$(PIN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
+	cp $(FLOW_DIR)/reports/final.png doc/layout_final.png
 
 # Core clock insertion at the slow corner, against INSERTION_LIMIT in ns
 insertion: $(FLOW_DIR)/4_cts.odb

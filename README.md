@@ -9,9 +9,11 @@ IHP SG13G2 with its pad ring (94 pads), eight two-port SRAM macros and a
 
 ![Routed design](doc/layout_final.png)
 
-The picture is the final layout of run `release_4` (runs/final_5.rst): pads
-and bond pads, the macro rows with their bands, the core logic in the centre,
-and the pad wiring.
+The picture, drawn by flow/layout_image.py in the final stage, is the final
+layout of run `release_4` (runs/final_5.rst): the die with its pad ring on
+the left, and the core enlarged on the right, with the SRAM macros and each
+cell coloured by its unit. Supply straps and wires are not drawn, and filler
+cells are pale grey.
 
 ## Status
 
