@@ -45,7 +45,8 @@ fails if a pad is not on the edge that the floorplan gives it.
    * - timing models
      - ``amb_chip_slow_1p08V_125C.lib``, ``amb_chip_typ_1p20V_25C.lib``,
        ``amb_chip_fast_1p32V_m40C.lib``
-     - functional mode, each on its own corner's libraries and parasitics
+     - functional mode, each on its own corner's libraries and parasitics,
+       without the board's driver
    * - constraints
      - ``amb_chip_func.sdc``, ``amb_chip_shift.sdc``, ``amb_chip_bist.sdc``
      - each mode's constraints as sign-off reads them, with every query
@@ -56,11 +57,47 @@ scaled by 1.12 and 0.88, because the kit's extraction rules hold a single
 nominal model. Sign-off uses the same scaling.
 
 The timing models have arcs for the pins that are timed against a clock
-entering at an input pin: the receive data to their receive clocks, and
-``rst_n``, ``module_id``, ``bist_done`` and ``bist_fail`` to ``ref_clk``. The
-link and SDRAM outputs are timed against the forwarded clocks, which are
-generated on output pins, and the models carry no arcs for them or for
-``dram_dq``. Time those pins from the constraints and the pin list.
+entering at an input pin, as listed below. Each clock input also carries its
+insertion delay, to the registers, as minimum and maximum clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - arcs
+   * - ``sb_rx_data``, ``nb_rx_data``
+     - setup and hold to the rising edge of ``sb_rx_clk`` and ``nb_rx_clk``
+   * - ``rst_n``, ``module_id``
+     - setup to the rising edge of ``ref_clk`` (``rst_n`` also to the
+       receive and return clocks)
+   * - ``bist_done``, ``bist_fail``
+     - from the rising edge of ``ref_clk``
+   * - ``sb_tx_clk``, ``nb_tx_clk``, ``dram_clk``
+     - from the falling edge of ``ref_clk``, rising and falling
+
+The link data and SDRAM outputs are launched by the half-rate clock gate
+inside the chip, which a model cannot name, so the models carry no arcs for
+them or for ``dram_dq``. Time those pins against the forwarded clocks from
+the constraints and the pin list.
+
+Every input of a model has the transition that the board's ``sg13g2_buf_8``
+gives at that corner (0.206 ns rising and 0.165 ns falling at the slow
+corner, 20 to 80%), but not the driver's delay, so add your own driver in
+front of the model. The sign-off constraints keep the driver. Compared with
+views written with the driver, the clock arcs of run ``release_4`` are
+shorter by 0.145 ns rising and 0.127 ns falling at the slow corner, 0.092
+and 0.078 ns at the typical corner and 0.059 and 0.052 ns at the fast
+corner.
+
+Note that the forwarded clocks are modelled as outputs clocked by the
+falling edge of ``ref_clk``, not as the generated clocks of the constraints.
+The timing-model writer turns a clock generated on an output port into an arc
+from the port to itself, and gives each edge a delay for the transition that
+the port never makes on that edge, read from an unset value. That is the INF
+delay on the falling edge of ``dram_clk`` of an earlier trial without the
+driver, and the -17.9 ns of the views of run ``release_4``, written with the
+driver. ``make views`` fails on an arc that does not start at an input
+port and on a table value that is not finite.
 
 Supplies and pads
 -----------------
