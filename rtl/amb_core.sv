@@ -522,6 +522,7 @@ module amb_core #(
   // Frame check and command decode
   deframer u_deframer (
     .clk                  (core_clk),
+    .half_clk             (half_clk),
     .rst_n                (func_rst_n),
     .test_enable          (scan_shift),
     .module_id            (module_number),

@@ -1,6 +1,7 @@
 // Southbound deframer
 module deframer (
   input  logic        clk,
+  input  logic        half_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic [2:0]  module_id,
@@ -57,13 +58,30 @@ module deframer (
   localparam logic [1:0] CONFIG_READ = 2'b01;
   localparam logic [1:0] CONFIG_RESYNC = 2'b10;
 
-  logic [83:0] frame_bits;
+  localparam logic [15:0] IDLE_CRC = 16'h2383;
+
+  logic [67:0] frame_bits;
+  logic [3:0]  header;
+  logic [2:0]  payload_low;
+  logic        frame_work;
+
   logic [15:0] crc;
   logic [15:0] crc_start;
   logic [15:0] crc_seven;
   logic [15:0] crc_five;
+  logic [15:0] crc_next;
+  logic [6:0]  crc_data;
+  logic        crc_load;
+  logic        crc_mismatch;
+
+  logic        crc_ok;
   logic        training_match;
-  logic        frame_done;
+  logic        frame_end;
+  logic [2:0]  status;
+  logic [2:0]  status_next;
+  logic        crc_ok_next;
+  logic        training_next;
+  logic        frame_end_next;
 
   logic        check_valid;
   logic        check_crc_ok;
@@ -96,8 +114,10 @@ module deframer (
   logic        resync;
   logic        data_tag_ok;
 
-  // Update the CRC one UI at a time; UI 9 ends the covered bits
-  assign crc_start = (ui_index == 4'd0) ? 16'hffff : crc;
+  // Fold each UI into the CRC as it arrives. The register holds the CRC
+  // xor the CRC of an idle frame at the same bit, which starts at zero and
+  // stays zero for an idle frame, so idle traffic never loads it.
+  assign crc_start = (ui_index == 4'd0) ? 16'h0000 : crc;
 
   crc16 #(
     .WIDTH (7)
@@ -115,26 +135,103 @@ module deframer (
     .crc_out (crc_five)
   );
 
-  // Clock the frame assembly only on UI strobes
-  logic frame_clk;
-  logic check_clk;
-  logic check_enable;
+  // Load only while the CRC or the covered bits are not zero
+  assign crc_data = (ui_index == 4'd9) ? {2'b00, ui_data[4:0]} : ui_data;
+  assign crc_next = (ui_index == 4'd9) ? crc_five : crc_seven;
+  assign crc_load = ui_strobe & (ui_index <= 4'd9) & ((|crc) | (|crc_data));
 
-  amb_clock_gate u_frame_gate (
-    .clk         (clk),
-    .enable      (ui_strobe),
+  logic crc_clk;
+
+  amb_clock_gate u_crc_gate (
+    .clk         (half_clk),
+    .enable      (crc_load),
     .test_enable (test_enable),
-    .gated_clk   (frame_clk)
+    .gated_clk   (crc_clk)
   );
 
-  // Write each UI slot on its own gated clock
-  for (genvar slot = 0; slot < 12; slot++) begin : g_slot
-    logic       slot_clk;
-    logic [6:0] stored;
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= '0;
+    end else begin
+      crc <= crc_next;
+    end
+  end
+
+  // Compare the received CRC bits in UI 9 to 11 as they arrive
+  always_comb begin
+    case (ui_index)
+      4'd9: crc_mismatch = ((crc_five[1:0] ^ IDLE_CRC[1:0]) != ui_data[6:5]);
+      4'd10: crc_mismatch = ((crc[8:2] ^ IDLE_CRC[8:2]) != ui_data);
+      4'd11: crc_mismatch = ((crc[15:9] ^ IDLE_CRC[15:9]) != ui_data);
+      default: crc_mismatch = 1'b0;
+    endcase
+  end
+
+  // Track the CRC result, the training match and the end of a frame with
+  // work for the check stage. An idle frame with a good CRC has none.
+  assign crc_ok_next = (ui_index == 4'd0) | crc_ok & ~crc_mismatch;
+  assign training_next = (ui_index == 4'd0) ? (ui_data == 7'h7f) : training_match & (ui_data == 7'h00);
+  assign frame_end_next = ui_strobe & (ui_index == 4'd11) & ~training_next & ((header != 4'b0000) | ~crc_ok_next);
+
+  assign status = {frame_end, training_match, crc_ok};
+  assign status_next = ui_strobe ? {frame_end_next, training_next, crc_ok_next} : {1'b0, training_match, crc_ok};
+
+  logic status_clk;
+
+  amb_clock_gate u_status_gate (
+    .clk         (half_clk),
+    .enable      (status_next != status),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_ok <= 1'b0;
+      training_match <= 1'b0;
+      frame_end <= 1'b0;
+    end else begin
+      crc_ok <= status_next[0];
+      training_match <= status_next[1];
+      frame_end <= status_next[2];
+    end
+  end
+
+  // Store the header of every frame but a run of idle frames, and the
+  // payload only of command, configuration and write-data frames
+  assign frame_work = (header == 4'b0001) | (header == 4'b0010) | header[3];
+
+  logic header_clk;
+
+  amb_clock_gate u_header_gate (
+    .clk         (half_clk),
+    .enable      (ui_strobe & (ui_index == 4'd0) & ((ui_data[3:0] != 4'b0000) | (header != 4'b0000))),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header <= '0;
+      payload_low <= '0;
+    end else begin
+      header <= ui_data[3:0];
+      payload_low <= ui_data[6:4];
+    end
+  end
+
+  assign frame_bits[6:0] = {payload_low, header};
+
+  // Write each payload UI on its own gate
+  for (genvar slot = 1; slot < 10; slot++) begin : g_slot
+    localparam int WIDTH = (slot == 9) ? 5 : 7;
+
+    logic             slot_clk;
+    logic [WIDTH-1:0] stored;
 
     amb_clock_gate u_slot_gate (
-      .clk         (frame_clk),
-      .enable      (ui_index == 4'(slot)),
+      .clk         (half_clk),
+      .enable      (ui_strobe & (ui_index == 4'(slot)) & frame_work),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -143,43 +240,19 @@ module deframer (
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= ui_data;
+        stored <= ui_data[WIDTH-1:0];
       end
     end
 
-    assign frame_bits[7 * slot +: 7] = stored;
-  end
-
-  // Update the CRC and the training match at each UI
-  always_ff @(posedge frame_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      crc <= '0;
-      training_match <= 1'b0;
-    end else begin
-      if (ui_index < 4'd9) begin
-        crc <= crc_seven;
-      end else if (ui_index == 4'd9) begin
-        crc <= crc_five;
-      end
-      if (ui_index == 4'd0) begin
-        training_match <= (ui_data == 7'h7f);
-      end else if (ui_data != 7'h00) begin
-        training_match <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_done <= 1'b0;
-    end else begin
-      frame_done <= ui_strobe & (ui_index == 4'd11);
-    end
+    assign frame_bits[7 * slot +: WIDTH] = stored;
   end
 
   // Clock the check stage and the counters from the end of a frame until
   // its commands and write data are taken
-  assign check_enable = frame_done | check_valid | second_pending | data_written;
+  logic check_clk;
+  logic check_enable;
+
+  assign check_enable = frame_end | check_valid | second_pending | data_written;
 
   amb_clock_gate u_check_gate (
     .clk         (clk),
@@ -188,7 +261,9 @@ module deframer (
     .gated_clk   (check_clk)
   );
 
-  // Check the CRC and skip training patterns
+  // Check the frame in the cycle after its last UI. frame_end is a half_clk
+  // register and stays high for two core cycles, so check_valid takes only
+  // the first.
   always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -196,9 +271,9 @@ module deframer (
       check_header <= '0;
       second_pending <= 1'b0;
     end else begin
-      check_valid <= frame_done & ~training_match;
-      check_crc_ok <= (crc == frame_bits[83:68]);
-      check_header <= frame_bits[3:0];
+      check_valid <= frame_end & ~check_valid;
+      check_crc_ok <= crc_ok;
+      check_header <= header;
       second_pending <= check_valid & check_crc_ok & is_command;
     end
   end
