@@ -80,7 +80,7 @@ Units
      - ``core_clk``, ``half_clk``
    * - ``deframer``
      - ``u_deframer``
-     - ``core_clk``
+     - ``core_clk`` (check stage), ``half_clk`` (frame registers)
    * - ``cmd_queue``
      - ``u_cmd_queue``
      - ``core_clk`` behind the scheduler gate
@@ -140,13 +140,29 @@ enable.
      - ``core_clk``
      - until the synchronized write pointer has moved after the core reset
    * - ``deframer``
-     - ``u_frame_gate``, then ``u_slot_gate`` (one per UI slot)
-     - ``core_clk``
-     - each UI read, and within it the slot of ``ui_index``
+     - ``u_crc_gate``
+     - ``half_clk``
+     - a UI that changes the running CRC, which is held as its difference
+       from the CRC of an idle frame at the same bit
+   * - ``deframer``
+     - ``u_status_gate``
+     - ``half_clk``
+     - a UI that changes the CRC result or the training match, the last UI
+       of a frame that needs the check stage, and the edge after it
+   * - ``deframer``
+     - ``u_header_gate``
+     - ``half_clk``
+     - UI 0, unless both it and the stored header are idle
+   * - ``deframer``
+     - ``u_slot_gate`` (one per payload UI, UIs 1 to 9)
+     - ``half_clk``
+     - the UI of that slot in a command, configuration or write-data frame
    * - ``deframer``
      - ``u_check_gate``
      - ``core_clk``
-     - from the end of a frame until its commands and write data are taken
+     - from the end of a frame that needs the check stage until its commands
+       and write data are taken. Training patterns and idle frames with a
+       good CRC do not need it.
    * - ``nb_framer``
      - ``u_entry_gate`` (32 in the release list, 32 in the completion table)
      - south gate output

@@ -441,9 +441,12 @@ accepts nothing.
 Command path
 ------------
 
-``deframer`` assembles each southbound frame from the UIs read from the FIFO,
-checks its CRC two cycles after its last UI, and decodes it. Training
-patterns are ignored. Idle frames are checked and otherwise ignored.
+``deframer`` folds each UI read from the FIFO into the frame's CRC as it
+arrives and compares the CRC field as UIs 9 to 11 arrive. It stores the
+header, and the payload only of command, configuration and write-data
+frames, and it decodes the frame two cycles after its last UI. Training
+patterns are recognized by a match of all 84 bits that is kept UI by UI, and
+are ignored. Idle frames are checked and otherwise ignored.
 
 For a good command frame, each command is taken in order:
 
@@ -1004,9 +1007,14 @@ slot counter of the return domain.
 
 Inside the units the gates are these:
 
-* ``deframer`` writes each 7-bit UI slot of its frame register on its own
-  gate, and clocks its check stage and counters from the end of a frame
-  until the frame's commands and data are taken.
+* ``deframer`` clocks its frame registers from ``half_clk``, on which its
+  UIs arrive, through gates for the running CRC, for the CRC result and
+  training match, for the header and for each payload UI. A gate opens only
+  for a UI that changes its registers or belongs to a command, configuration
+  or write-data frame, so a run of idle frames clocks none of them. The check
+  stage and counters are clocked from the end of any frame but a training
+  pattern or an idle frame with a good CRC until the frame's commands and
+  data are taken.
 * ``dram_sched`` gates its initialization sequencer apart from its bank and
   data-bus timers, both behind the scheduler gate.
 * ``dram_io`` clocks the SDRAM pin and burst registers only when the command
@@ -1023,10 +1031,10 @@ Inside the units the gates are these:
   deskew stage that no lane uses.
 
 At idle the receive capture and FIFOs, the repeat and merge registers, the
-transmit registers, the deframer's frame assembly and CRC check, the tick
-group, the synchronizers, the return-clock slot counter and the clock trunk
-still run. The framer is not clocked at idle, and the scheduler and command
-queue only for the refresh ticks and the refreshes.
+transmit registers, the tick group, the synchronizers, the return-clock slot
+counter and the clock trunk still run. The framer and the deframer's
+registers are not clocked at idle, and the scheduler and command queue only
+for the refresh ticks and the refreshes.
 
 Pass-through latency
 --------------------
