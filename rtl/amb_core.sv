@@ -44,6 +44,7 @@ module amb_core #(
   logic         sb_clk;
   logic         nb_clk;
   logic         return_clk;
+  logic         return_gated_clk;
   logic         rbuf_write_clk;
   logic         phase;
   logic         half_enable;
@@ -238,9 +239,10 @@ module amb_core #(
     .clk_out (return_clk)
   );
 
-  // Clock the read-return buffer's port A from the core clock in BIST
+  // Clock the read-return buffer's port A from the core clock in BIST and
+  // from the gated return clock of dram_io otherwise
   amb_clock_mux u_rbuf_clock_mux (
-    .clk0    (return_clk),
+    .clk0    (return_gated_clk),
     .clk1    (core_clk),
     .select  (bist_active),
     .clk_out (rbuf_write_clk)
@@ -669,6 +671,7 @@ module amb_core #(
     .calibrated           (calibrated),
     .return_reset         (return_reset),
     .return_hold          (return_hold),
+    .return_gated_clk     (return_gated_clk),
     .rbuf_write           (rbuf_write),
     .rbuf_write_high      (rbuf_write_high),
     .rbuf_write_entry     (rbuf_write_entry),

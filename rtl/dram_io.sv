@@ -50,6 +50,7 @@ module dram_io (
   output logic        return_hold,
 
   // read-return buffer port A
+  output logic        return_gated_clk,
   output logic        rbuf_write,
   output logic        rbuf_write_high,
   output logic [8:0]  rbuf_write_entry,
@@ -287,6 +288,21 @@ module dram_io (
   assign burst_start = head_valid & ~head_calibration & (slot == head_slot);
   assign calibration_match = calibrating & ({rbuf_write_data, history} == CALIBRATION_PATTERN);
 
+  // Open the return clock only while a read is posted or its burst and buffer
+  // write are in progress. The slot counter, the post pointer synchronizer and
+  // the domain's reset synchronizer stay on dram_rclk, so that a post after
+  // any idle time or a return-path reset is seen without a gated edge.
+  logic return_enable;
+
+  assign return_enable = head_valid | burst_active | rbuf_write;
+
+  amb_clock_gate u_return_gate (
+    .clk         (dram_rclk),
+    .enable      (return_enable),
+    .test_enable (test_enable),
+    .gated_clk   (return_gated_clk)
+  );
+
   // Clock the capture register only for the beats of a posted read and while
   // calibrating, so that write data looped back through the pads is never
   // taken. Beat 0 is captured at the edge that brings the slot counter to the
@@ -297,7 +313,7 @@ module dram_io (
                         | (burst_active & (burst_beat != 3'd7));
 
   amb_clock_gate u_capture_gate (
-    .clk         (dram_rclk),
+    .clk         (return_gated_clk),
     .enable      (capture_enable),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
@@ -324,19 +340,8 @@ module dram_io (
     end
   end
 
-  // Clock the burst logic only while a read is posted or its burst and
-  // completion are in progress
-  logic burst_clk;
-
-  amb_clock_gate u_burst_gate (
-    .clk         (dram_rclk),
-    .enable      (head_valid | burst_active | rbuf_write),
-    .test_enable (test_enable),
-    .gated_clk   (burst_clk)
-  );
-
   // Pop the head when its burst starts or calibration matches
-  always_ff @(posedge burst_clk or negedge return_rst_n) begin
+  always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
     if (!return_rst_n) begin
       post_read_count <= 3'd0;
     end else if (burst_start || calibration_match) begin
@@ -344,7 +349,7 @@ module dram_io (
     end
   end
 
-  always_ff @(posedge burst_clk or negedge return_rst_n) begin
+  always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
     if (!return_rst_n) begin
       return_calibrated <= 1'b0;
     end else if (calibration_match) begin
@@ -354,7 +359,7 @@ module dram_io (
 
   // Shift captured beats into the write word, newest beat on top. While
   // calibrating, the older half keeps the four beats before it.
-  always_ff @(posedge burst_clk or negedge return_rst_n) begin
+  always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
     if (!return_rst_n) begin
       rbuf_write_data <= '0;
     end else if (burst_start || burst_active || calibrating) begin
@@ -362,7 +367,7 @@ module dram_io (
     end
   end
 
-  always_ff @(posedge burst_clk or negedge return_rst_n) begin
+  always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
     if (!return_rst_n) begin
       history <= '0;
     end else if (calibrating) begin
@@ -371,7 +376,7 @@ module dram_io (
   end
 
   // Count the beats of the burst in progress
-  always_ff @(posedge burst_clk or negedge return_rst_n) begin
+  always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
     if (!return_rst_n) begin
       burst_active <= 1'b0;
       burst_beat <= 3'd0;
@@ -389,7 +394,7 @@ module dram_io (
   end
 
   // Write each word once its fourth beat is in
-  always_ff @(posedge burst_clk or negedge return_rst_n) begin
+  always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
     if (!return_rst_n) begin
       rbuf_write <= 1'b0;
       rbuf_write_high <= 1'b0;
@@ -406,7 +411,7 @@ module dram_io (
   // Completion FIFO, written with the high word
   logic [2:0] done_write_count;
 
-  always_ff @(posedge burst_clk or negedge return_rst_n) begin
+  always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
     if (!return_rst_n) begin
       done_write_count <= 3'd0;
       done_write_gray <= 3'd0;
@@ -417,7 +422,7 @@ module dram_io (
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_done_entry
-    always_ff @(posedge burst_clk or negedge return_rst_n) begin
+    always_ff @(posedge return_gated_clk or negedge return_rst_n) begin
       if (!return_rst_n) begin
         done_storage[index] <= '0;
       end else if (rbuf_write && rbuf_write_high && done_write_count[1:0] == index[1:0]) begin
