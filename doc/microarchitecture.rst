@@ -32,7 +32,8 @@ wrappers:
   while a retrain is pending or holds its receive domain in reset,
 * scan clock multiplexers that give ``sb_rx_clk``, ``nb_rx_clk`` and
   ``dram_rclk`` the ``ref_clk`` in scan mode,
-* the read-return port A clock multiplexer (``dram_rclk`` in functional mode,
+* the read-return port A clock multiplexer (``return_gated_clk``, the
+  output of the return clock gate in ``dram_io``, in functional mode, and
   ``core_clk`` in BIST mode),
 * one reset synchronizer per domain, each bypassed (held inactive) in scan
   mode, and the register that loads ``bist_en`` during reset,
@@ -92,7 +93,9 @@ Units
      - ``u_dram_io``
      - ``half_clk`` (command and write data), ``core_clk`` (divider on the
        falling edge, core side of both return FIFOs, ``return_hold``),
-       ``dram_rclk`` after the scan multiplexer (read capture). Resets
+       ``dram_rclk`` after the scan multiplexer (slot counter, post pointer
+       synchronizer, return clock gate), ``return_gated_clk`` (read
+       capture, beat assembly, completion FIFO write side). Resets
        ``clock_rst_n``, ``core_rst_n`` and ``return_rst_n``
    * - ``wdata_buf``
      - ``u_wdata_buf``
@@ -179,12 +182,16 @@ enable.
      - ``return_reset``, ``return_hold``, a post, a completion, and a change of
        the synchronized calibration flag
    * - ``dram_io``
-     - ``u_burst_gate``
+     - ``u_return_gate``
      - ``dram_rclk`` after the scan multiplexer
-     - a posted read, a burst in progress and the buffer write
+     - a valid post FIFO head, a burst in progress and the buffer write
+       (``head_valid | burst_active | rbuf_write``). Its output
+       ``return_gated_clk`` clocks the beat assembly and completion
+       registers directly, and the capture gate and the read-return buffer's
+       port A write gates as the second level
    * - ``dram_io``
      - ``u_capture_gate``
-     - ``dram_rclk`` after the scan multiplexer
+     - ``return_gated_clk``
      - eight edges from the one that brings the slot counter to the start
        slot at the post FIFO head, and a calibration post at the head
    * - ``config_regs``
@@ -297,7 +304,9 @@ return-path reset), which goes to ``dram_sched`` and the status register.
 ``config_regs`` sends the ``return_reset`` pulse to both ``dram_sched``, which
 stops issuing and recalibrates, and ``dram_io``, which stretches it into
 ``return_hold`` (eight core cycles). ``amb_core`` asserts the return domain
-reset from ``return_hold`` and releases it through ``u_return_reset_sync``.
+reset from ``return_hold`` and releases it through ``u_return_reset_sync``,
+which is clocked from the ungated return clock, so that the domain leaves
+reset while the return clock gate is closed.
 
 ``nb_framer`` owns the completion table. It clears a flag on a
 ``release_push`` of a read, with ``release_entry``, and sets one on
@@ -306,7 +315,7 @@ reset from ``return_hold`` and releases it through ``u_return_reset_sync``.
 Read-return buffer
 ~~~~~~~~~~~~~~~~~~
 
-``dram_io`` writes port A on ``dram_rclk``: ``rbuf_write``, ``rbuf_write_high``
+``dram_io`` writes port A on ``return_gated_clk``: ``rbuf_write``, ``rbuf_write_high``
 (0 for the low word of beats 0 to 3, 1 for the high word), ``rbuf_write_entry``
 (9) and ``rbuf_write_data`` (32). ``nb_framer`` reads port B with
 ``rbuf_read`` and ``rbuf_read_entry`` (9), and ``rdata_buf`` returns

@@ -647,6 +647,95 @@ slot. tRCD 1 takes one cycle off that by the count above. It is not run in
 the testbench, because the SDRAM model's tRCD of 15 ns rejects it at this
 clock.
 
+Return clock gate
+~~~~~~~~~~~~~~~~~
+
+The return domain is clocked only while a read is expected. A root gate on
+``dram_rclk``, right after its scan multiplexer, is open while a post is at
+the FIFO head, while its burst is in progress and in the cycle of the
+buffer write of its high word, which also pushes the completion. A
+calibration post stays at the head until the match, so the gate is open for
+the whole calibration. Everything else in the domain hangs below this gate:
+the capture gate, the beat assembly and completion registers, and, through
+the port A clock multiplexer, the write gates of the read-return buffer.
+These are the second and last gate level below ``dram_rclk``. In BIST the
+multiplexer selects ``core_clk`` as before, and in scan shift the gate is
+open.
+
+Only the registers that must see every return-clock edge stay on an
+ungated branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - why ungated
+   * - slot counter
+     - 6
+     - counts every SDRAM cycle, in step with the command counter
+   * - post FIFO write-pointer synchronizer
+     - 6
+     - a post after any idle time must reach the head, which opens the gate
+   * - return reset synchronizer
+     - 2
+     - the domain must leave a return-path reset with no read expected
+   * - total
+     - 14
+     -
+
+The gate's enable is the head-valid compare of the synchronized write
+pointer with the read pointer, the burst-active flag and the buffer write
+strobe. It is not registered again, because the latch of the gate cell
+already holds it through the high phase, and a register would delay the
+first gated edge by one cycle. The read pointer and both flags are
+registers below the gate, which change only on gated edges, so the only
+event that opens a closed gate is a new pointer value out of the ungated
+synchronizer.
+
+A read's first gated edge is counted as follows:
+
+#. The core writes the post and its Gray pointer in the core cycle after
+   the read's ACTIVATE.
+#. The first synchronizer stage takes the pointer at the next
+   ``dram_rclk`` edge.
+#. The second stage takes it one edge later, and the head is valid.
+#. In the low phase that follows, the latch of the gate takes the enable,
+   and the latch of the capture gate takes the beat-0 enable if the slot
+   counter is one short of the start slot.
+#. The next edge is the first gated edge.
+#. Beat 0 is captured at the edge that brings the slot counter to the start
+   slot. The beat assembly first loads at the edge after it.
+
+The root gate therefore needs nothing that the capture gate did not already
+need, which is the head valid one edge before the beat-0 edge. The lead of
+the first gated edge over the beat-0 edge is one cycle less than the lead
+of the valid head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tRCD (CL 2)
+     - valid head before the beat-0 edge
+     - first gated edge before the beat-0 edge
+     - with a late synchronizer edge
+   * - 2 (default)
+     - 3 to 4 cycles
+     - 2 to 3 cycles (29.1 to 43.6 ns)
+     - 1 to 2 cycles (14.5 to 29.1 ns)
+   * - 1
+     - 2 to 3 cycles
+     - 1 to 2 cycles (14.5 to 29.1 ns)
+     - 0 to 1 cycle (0 to 14.5 ns)
+
+The tRCD 2 figures are from every read of the 12 bench runs on the RTL
+with the gate (3 cycles only in ``return_clock`` at some return-clock
+delays, 4 in all other reads), and tRCD 1 takes one cycle off them, as
+above. A late synchronizer edge is a first stage that resolves towards the
+old pointer value, which the bench does not model. Even then, at tRCD 1,
+the first gated edge is the beat-0 edge itself, which is all that the
+capture register needs, so every read is captured whole.
+
 Calibration
 ~~~~~~~~~~~
 
@@ -683,6 +772,12 @@ pulse during initialization only resets the return domain, since calibration
 follows anyway. A READ whose ACTIVATE was issued before the pulse still goes
 out. Its post is lost, so it never writes its entry, and it is answered not
 ready.
+
+The reset clears every enable term of the return clock gate, so the gate
+closes and stays closed through the 32 SDRAM cycles. The domain's reset
+synchronizer and the post pointer synchronizer are on the ungated branch,
+so the domain leaves reset on ``dram_rclk`` alone, and the calibration post
+opens the gate as any read's post does.
 
 Completion
 ~~~~~~~~~~
@@ -1012,8 +1107,9 @@ Inside the units the gates are these:
 * ``dram_io`` clocks the SDRAM pin and burst registers only when the command
   changes or a write burst is in progress, the core side of both return FIFOs
   only for a post, a completion, a return hold or a change of the
-  calibration flag, the burst and completion registers of the return domain
-  only while a read is posted or its burst is in progress, and the read
+  calibration flag, the whole return domain below a root gate on
+  ``dram_rclk`` only while a read is posted or its burst and buffer write
+  are in progress (*Return clock gate*), and, below that gate, the read
   capture register only for the beats of a posted read and during
   calibration.
 * ``mbist`` is clocked only in BIST, ``config_regs`` for a write, an error
