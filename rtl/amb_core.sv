@@ -38,6 +38,7 @@ module amb_core #(
   // Clocks and resets
   logic         core_clk;
   logic         half_clk;
+  logic         repeat_clk;
   logic         north_clk;
   logic         south_clk;
   logic         sched_clk;
@@ -47,6 +48,7 @@ module amb_core #(
   logic         rbuf_write_clk;
   logic         phase;
   logic         half_enable;
+  logic         repeat_enable;
   logic         scan_shift;
   logic         north_enable;
   logic         south_enable;
@@ -311,6 +313,16 @@ module amb_core #(
     .gated_clk   (half_clk)
   );
 
+  // Run repeat_clk on the other core edges, and on every edge during reset
+  assign repeat_enable = ~phase | ~core_rst_n;
+
+  amb_clock_gate u_repeat_gate (
+    .clk         (core_clk),
+    .enable      (repeat_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (repeat_clk)
+  );
+
   // Keep the write-data buffer clocked until its read data is registered
   always_ff @(posedge north_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -420,6 +432,7 @@ module amb_core #(
     .test_enable   (scan_shift),
     .core_clk      (core_clk),
     .half_clk      (half_clk),
+    .repeat_clk    (repeat_clk),
     .core_rst_n    (func_rst_n),
     .phase         (phase),
     .read_enable   (sb_read_enable),
@@ -433,7 +446,7 @@ module amb_core #(
   );
 
   sb_repeat u_sb_repeat (
-    .core_clk        (core_clk),
+    .repeat_clk      (repeat_clk),
     .core_rst_n      (func_rst_n),
     .phase           (phase),
     .ui_valid        (sb_ui_valid),
@@ -469,6 +482,7 @@ module amb_core #(
     .test_enable   (scan_shift),
     .core_clk      (core_clk),
     .half_clk      (half_clk),
+    .repeat_clk    (repeat_clk),
     .core_rst_n    (func_rst_n),
     .phase         (phase),
     .read_enable   (nb_read_enable),
@@ -483,6 +497,7 @@ module amb_core #(
 
   nb_merge u_nb_merge (
     .core_clk          (core_clk),
+    .repeat_clk        (repeat_clk),
     .core_rst_n        (func_rst_n),
     .test_enable       (scan_shift),
     .phase             (phase),
@@ -587,7 +602,7 @@ module amb_core #(
 
   dram_sched u_dram_sched (
     .clk                  (sched_clk),
-    .core_clk             (core_clk),
+    .repeat_clk           (repeat_clk),
     .rst_n                (func_rst_n),
     .test_enable          (scan_shift),
     .phase                (phase),

@@ -2,7 +2,7 @@
 
 module dram_sched (
   input  logic        clk,
-  input  logic        core_clk,
+  input  logic        repeat_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        phase,
@@ -359,20 +359,11 @@ module dram_sched (
     end
   end
 
-  // Count SDRAM cycles and prescale the refresh timers on their own gate,
-  // which opens in every core cycle with the phase flop low. The scheduler
-  // gate then opens only for work and for refresh ticks.
-  logic tick_clk;
+  // Count SDRAM cycles and prescale the refresh timers on repeat_clk, so
+  // that the scheduler gate opens only for work and for refresh ticks
   logic refresh_tick;
 
-  amb_clock_gate u_tick_gate (
-    .clk         (core_clk),
-    .enable      (~phase),
-    .test_enable (test_enable),
-    .gated_clk   (tick_clk)
-  );
-
-  always_ff @(posedge tick_clk or negedge rst_n) begin
+  always_ff @(posedge repeat_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_count <= 6'd0;
     end else begin
@@ -382,7 +373,7 @@ module dram_sched (
 
   assign refresh_tick = ~phase & sdram_ready & (prescale == 3'd7);
 
-  always_ff @(posedge tick_clk or negedge rst_n) begin
+  always_ff @(posedge repeat_clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= 3'd0;
     end else if (sdram_ready) begin

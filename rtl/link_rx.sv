@@ -6,6 +6,7 @@ module link_rx (
   input  logic       test_enable,
   input  logic       core_clk,
   input  logic       half_clk,
+  input  logic       repeat_clk,
   input  logic       core_rst_n,
   input  logic       phase,
   input  logic       read_enable,
@@ -277,7 +278,10 @@ module link_rx (
   assign start_now = read_enable & ~reading & ~phase & head[7] & fill_ready & write_running;
   assign first_start = start_now & ~started;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Keep the read state on repeat_clk. Reading starts and stops only in
+  // cycles with the phase flop low, and a retrain hold that clears
+  // read_enable begins at such a stop, so it finds reading already low.
+  always_ff @(posedge repeat_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reading <= 1'b0;
       started <= 1'b0;

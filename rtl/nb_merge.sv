@@ -1,6 +1,7 @@
 // Northbound merge
 module nb_merge (
   input  logic        core_clk,
+  input  logic        repeat_clk,
   input  logic        core_rst_n,
   input  logic        test_enable,
   input  logic        phase,
@@ -49,6 +50,8 @@ module nb_merge (
   source_t     source;
   logic [76:0] local_hold;
   logic [83:0] local_held;
+  logic        misaligned;
+  logic        boundary_clk;
 
   // Follow the southbound frame phase as the last module
   assign boundary_next = (repeat_index == 4'd11);
@@ -63,18 +66,7 @@ module nb_merge (
     end
   end
 
-  // Register each UI across the die, clocked only in cycles with the phase
-  // flop low
-  logic repeat_clk;
-  logic boundary_clk;
-
-  amb_clock_gate u_repeat_gate (
-    .clk         (core_clk),
-    .enable      (~phase),
-    .test_enable (test_enable),
-    .gated_clk   (repeat_clk)
-  );
-
+  // Register each UI across the die
   always_ff @(posedge repeat_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       repeat_data <= '0;
@@ -91,14 +83,17 @@ module nb_merge (
 
   assign nb_frame_boundary = phase & (repeat_index == 4'd0);
 
-  // Flag a frame start read away from UI 0
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Flag a frame start read away from UI 0, as an event in the first of the
+  // two core cycles that the flag holds
+  always_ff @(posedge repeat_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      alignment_error <= 1'b0;
+      misaligned <= 1'b0;
     end else begin
-      alignment_error <= ~phase & ~last_module & ui_valid & ui_start & (index_next != 4'd0);
+      misaligned <= ~last_module & ui_valid & ui_start & (index_next != 4'd0);
     end
   end
+
+  assign alignment_error = phase & misaligned;
 
   // Choose the source of the frame that starts at the next boundary
   assign slot_idle = (repeat_data[3:0] == 4'b0000);

@@ -1,6 +1,6 @@
 // Southbound repeater
 module sb_repeat (
-  input  logic       core_clk,
+  input  logic       repeat_clk,
   input  logic       core_rst_n,
   input  logic       phase,
   input  logic       ui_valid,
@@ -22,6 +22,7 @@ module sb_repeat (
   logic       repeat_valid;
   logic [5:0] repeat_frame;
   logic [6:0] idle_ui;
+  logic       misaligned;
 
   // Count UIs and frames at the repeat stage
   assign boundary_next = (repeat_index == 4'd11);
@@ -31,13 +32,13 @@ module sb_repeat (
 
   // Register each UI across the die. Send zeros before the link first runs
   // and idle frames while it is stopped after that.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge repeat_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       repeat_data <= '0;
       repeat_valid <= 1'b0;
       repeat_index <= '0;
       repeat_frame <= '0;
-    end else if (!phase) begin
+    end else begin
       repeat_valid <= ui_valid;
       repeat_index <= index_next;
       repeat_frame <= frame_next;
@@ -53,13 +54,17 @@ module sb_repeat (
 
   assign repeat_strobe = phase & repeat_valid;
 
-  // Flag a frame start read away from UI 0
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Flag a frame start read away from UI 0. The flag holds for two core
+  // cycles on repeat_clk, so the event is cut to the first of them to count
+  // each misaligned start once.
+  always_ff @(posedge repeat_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      alignment_error <= 1'b0;
+      misaligned <= 1'b0;
     end else begin
-      alignment_error <= ~phase & ui_valid & ui_start & (index_next != 4'd0);
+      misaligned <= ui_valid & ui_start & (index_next != 4'd0);
     end
   end
+
+  assign alignment_error = phase & misaligned;
 
 endmodule
