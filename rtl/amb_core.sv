@@ -258,8 +258,10 @@ module amb_core #(
 
   // Load the BIST mode only during reset. The register has no reset of its
   // own, because it must capture bist_en while every reset is asserted.
+  // half_clk runs on every core edge during the core reset, so it gives the
+  // register every edge on which it loads.
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge half_clk) begin
     if (!core_rst_n) begin
       bist_mode <= bist_en;
     end
@@ -497,6 +499,7 @@ module amb_core #(
 
   nb_merge u_nb_merge (
     .core_clk          (core_clk),
+    .half_clk          (half_clk),
     .repeat_clk        (repeat_clk),
     .core_rst_n        (func_rst_n),
     .test_enable       (scan_shift),

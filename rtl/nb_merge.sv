@@ -1,6 +1,7 @@
 // Northbound merge
 module nb_merge (
   input  logic        core_clk,
+  input  logic        half_clk,
   input  logic        repeat_clk,
   input  logic        core_rst_n,
   input  logic        test_enable,
@@ -52,6 +53,8 @@ module nb_merge (
   logic [83:0] local_held;
   logic        misaligned;
   logic        boundary_clk;
+  logic        local_load;
+  logic        local_clk;
 
   // Follow the southbound frame phase as the last module
   assign boundary_next = (repeat_index == 4'd11);
@@ -124,22 +127,39 @@ module nb_merge (
     end
   end
 
+  // Gate the boundary registers from half_clk, as nb_frame_boundary is high
+  // only in cycles with the phase flop high. The local frame has a gate of
+  // its own beside u_boundary_gate, because a register-bank gate below it
+  // would be a third gating level.
+  assign local_load = nb_frame_boundary & (slot_source == SOURCE_LOCAL);
+
   amb_clock_gate u_boundary_gate (
-    .clk         (core_clk),
+    .clk         (half_clk),
     .enable      (nb_frame_boundary),
     .test_enable (test_enable),
     .gated_clk   (boundary_clk)
   );
 
+  amb_clock_gate u_local_gate (
+    .clk         (half_clk),
+    .enable      (local_load),
+    .test_enable (test_enable),
+    .gated_clk   (local_clk)
+  );
+
   always_ff @(posedge boundary_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       source_q <= SOURCE_ZERO;
-      local_hold <= '0;
     end else begin
       source_q <= slot_source;
-      if (slot_source == SOURCE_LOCAL) begin
-        local_hold <= local_frame[83:7];
-      end
+    end
+  end
+
+  always_ff @(posedge local_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      local_hold <= '0;
+    end else begin
+      local_hold <= local_frame[83:7];
     end
   end
 
