@@ -71,7 +71,7 @@ Review of the plan
      - serious
      - three levels of clock gating with entry gates in every FIFO, release
        list and completion table, ``half_clk`` for the repeater outputs,
-       prescaled refresh behind a tick gate, fixed idle pattern, power
+       prescaled refresh on ``repeat_clk``, fixed idle pattern, power
        budget by unit
      - power budget on the placed netlist (*Power budget by unit*), missed:
        idle 44.1% and quarter load 61.9% of the workload against 20% and
@@ -285,8 +285,8 @@ corrected. These findings came from that review.
        counter freezes too and lags the return-clock slot counter, so the
        next read lands in the wrong slot
      - serious
-     - the tick group (command counter and refresh prescaler) stays on its
-       own tick gate on the ungated tree, and each refresh tick raises
+     - the tick group (command counter and refresh prescaler) stays on
+       ``repeat_clk``, which is open at idle, and each refresh tick raises
        ``sched_busy``, which opens the scheduler's gate
      - ``idle`` (the SDRAM model's refresh check over 180 idle frames, then
        a read after the idle gap), on the RTL and, in sign-off, on the

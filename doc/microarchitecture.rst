@@ -9,7 +9,9 @@ multiplexers and SRAMs are used only through the wrappers listed last.
 Signals are on ``core_clk`` and active high unless the table says otherwise.
 ``phase`` is the phase flop's output: a register on ``half_clk`` captures on
 the core edge at the end of a cycle in which ``phase`` is high, so core logic
-that hands data to ``half_clk`` registers updates it when ``phase`` is low.
+that hands data to ``half_clk`` registers updates it when ``phase`` is low. A
+register on ``repeat_clk`` captures on the other core edges, at the end of a
+cycle in which ``phase`` is low.
 
 Clock and reset structure
 -------------------------
@@ -17,8 +19,11 @@ Clock and reset structure
 ``amb_core`` itself holds the clock and reset structure, built from the
 wrappers:
 
-* the phase flop and the ``half_clk`` gate (``u_half_gate``, enabled by
-  ``phase`` or an asserted core reset),
+* the phase flop and the two half-rate root gates, ``u_half_gate``
+  (``half_clk``, enabled by ``phase`` or an asserted core reset) and
+  ``u_repeat_gate`` (``repeat_clk``, enabled by ``~phase`` or an asserted
+  core reset). Both are open at idle, and a gate that a unit hangs on either
+  of them is the second and last gating level,
 * branch gates for the north band (``u_north_gate``, clocking ``wdata_buf``,
   open for a write-data buffer write or read and the two cycles after a read),
   the south band (``u_south_gate``, clocking ``rdata_buf`` port B and
@@ -35,7 +40,9 @@ wrappers:
 * the read-return port A clock multiplexer (``dram_rclk`` in functional mode,
   ``core_clk`` in BIST mode),
 * one reset synchronizer per domain, each bypassed (held inactive) in scan
-  mode, and the register that loads ``bist_en`` during reset,
+  mode, and the register that loads ``bist_en`` during reset (on
+  ``half_clk``, which follows every core edge while the core reset is
+  asserted),
 * the retrain control of each direction, which stops the FIFO read
   (``read_enable``) at the next frame boundary and holds the receive domain
   in reset for eight core cycles.
@@ -68,16 +75,19 @@ Units
    * - ``link_rx``
      - ``u_sb_rx``, ``u_nb_rx``
      - receive clock (capture, FIFO write), ``core_clk`` (pointer
-       synchronizer), ``half_clk`` (FIFO read)
+       synchronizer), ``half_clk`` (FIFO read), ``repeat_clk``
+       (``reading`` and ``started``)
    * - ``link_tx``
      - ``u_sb_tx``, ``u_nb_tx``
      - ``half_clk`` (transmit registers), ``core_clk`` falling edge (divider)
    * - ``sb_repeat``
      - ``u_sb_repeat``
-     - ``core_clk``, ``half_clk``
+     - ``repeat_clk``
    * - ``nb_merge``
      - ``u_nb_merge``
-     - ``core_clk``, ``half_clk``
+     - ``repeat_clk`` (repeat register, frame counter, alignment flag),
+       ``half_clk`` (frame-boundary and local-frame gates), ``core_clk``
+       (training gate)
    * - ``deframer``
      - ``u_deframer``
      - ``core_clk``
@@ -86,8 +96,8 @@ Units
      - ``core_clk`` behind the scheduler gate
    * - ``dram_sched``
      - ``u_dram_sched``
-     - ``clk`` (``core_clk`` behind the scheduler gate), ``core_clk`` (tick
-       gate of the command counter and refresh prescaler)
+     - ``clk`` (``core_clk`` behind the scheduler gate), ``repeat_clk``
+       (command counter and refresh prescaler)
    * - ``dram_io``
      - ``u_dram_io``
      - ``half_clk`` (command and write data), ``core_clk`` (divider on the
@@ -152,18 +162,18 @@ enable.
      - south gate output
      - a ``release_push`` into that entry, or a clear or set of that flag
    * - ``nb_merge``
-     - ``u_repeat_gate``
-     - ``core_clk``
-     - every cycle with ``phase`` low
+     - ``u_boundary_gate``
+     - ``half_clk``
+     - ``nb_frame_boundary``
    * - ``nb_merge``
-     - ``u_boundary_gate``, ``u_train_gate``
+     - ``u_local_gate``
+     - ``half_clk``
+     - ``nb_frame_boundary`` with a local frame chosen for the slot
+   * - ``nb_merge``
+     - ``u_train_gate``
      - ``core_clk``
-     - ``nb_frame_boundary``, and ``nb_train`` with the last module's
-       training patterns
-   * - ``dram_sched``
-     - ``u_tick_gate``
-     - ``core_clk``
-     - every cycle with ``phase`` low
+     - ``nb_train``, the last module's training patterns and the
+       last-module bit cleared
    * - ``dram_sched``
      - ``u_init_gate``, ``u_access_gate``
      - scheduler gate output
@@ -256,7 +266,7 @@ high whenever the scheduler has work (initialization, calibration,
 post or a write-data read) and in the core cycle of each refresh tick, once every
 eight SDRAM cycles. It has no ``phase`` term, because the command counter
 and the refresh prescaler, which advance in every core cycle with ``phase``
-low, sit behind the tick gate (``u_tick_gate``) on the ``core_clk`` input.
+low, are clocked by ``repeat_clk``.
 
 Write-data buffer
 ~~~~~~~~~~~~~~~~~
@@ -353,7 +363,10 @@ repeat stage. ``reading`` is the ``sb_trained`` or ``nb_trained`` status.
 ``repeat_strobe`` to ``deframer``, ``repeat_data`` to ``u_sb_tx``, and
 ``index_next`` and ``frame_next`` to ``nb_merge``, which follows them as the
 last module. ``nb_merge`` gives ``next_data`` (7) to ``u_nb_tx``. Both report
-``alignment_error``, and ``amb_core`` combines the two into one event.
+``alignment_error``, and ``amb_core`` combines the two into one event. Each
+unit holds its alignment flag on ``repeat_clk`` for two core cycles and
+drives ``alignment_error`` as that flag and ``phase``, so the event lasts one
+core cycle.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -40,6 +40,11 @@ slowly, so every crossing is treated as asynchronous.
      - ``core_clk`` through a clock gate enabled on alternate cycles
      - 14.54 ns
      - transmit, repeater output and SDRAM output registers
+   * - ``repeat_clk``
+     - ``core_clk`` through a clock gate enabled on the other cycles
+     - 14.54 ns
+     - repeat registers, frame counters, FIFO read state, scheduler
+       command counter and refresh prescaler
    * - ``sb_tx_clk``, ``nb_tx_clk``, ``dram_clk``
      - divide-by-two flops on the falling edge of ``core_clk``
      - 14.54 ns
@@ -58,10 +63,11 @@ slowly, so every crossing is treated as asynchronous.
      - scan shift
 
 A free-running toggle flop on ``core_clk``, called the phase flop, enables the
-``half_clk`` gate. A ``half_clk`` edge falls on every core edge that follows a
-cycle with the phase flop high. The forwarded-clock divider flops sample the
-phase flop on the falling edge, so each forwarded clock rises half a core
-cycle before the ``half_clk`` edge that launches its data. Data at the pins
+``half_clk`` gate, and its inverse enables the ``repeat_clk`` gate. A
+``half_clk`` edge falls on every core edge that follows a cycle with the phase
+flop high, and a ``repeat_clk`` edge on every other core edge. The
+forwarded-clock divider flops sample the phase flop on the falling edge, so
+each forwarded clock rises half a core cycle before the ``half_clk`` edge that launches its data. Data at the pins
 therefore changes about 3 ns after the forwarded clock's rising edge, inside
 the receiver's window of 1.0 to 7.24 ns. One SDRAM cycle is two core cycles,
 and the core logic that feeds ``half_clk`` registers uses the phase flop as
@@ -71,9 +77,9 @@ The phase flop and the three divider flops are reset by the core reset. The
 forwarded clocks are therefore low while the core reset is asserted and start
 about two ``ref_clk`` cycles after ``rst_n`` rises, when the core reset
 synchronizer releases. They keep running through BIST, link retrains and
-return-path resets. While the core reset is asserted, ``half_clk`` follows
-``core_clk`` on every edge, so that its registers take their reset values at
-a clock edge.
+return-path resets. While the core reset is asserted, ``half_clk`` and
+``repeat_clk`` follow ``core_clk`` on every edge, so that their registers take
+their reset values at a clock edge.
 
 Link and frames
 ---------------
@@ -352,7 +358,7 @@ The FIFO has eight entries of eight bits (seven lanes and the frame-start
 flag). Its write pointer is Gray-coded, synchronized into ``core_clk`` by two
 flops and compared there. The read pointer is on ``half_clk``. The head entry
 goes straight into the repeat register (``sb_repeat`` or ``nb_merge``), which
-loads on ``core_clk`` at the end of a cycle with the phase flop low, so the
+loads on ``repeat_clk``, at the end of a cycle with the phase flop low, so the
 repeat register is the FIFO's read stage. Once reading has started, the core
 reads one UI per SDRAM cycle.
 
@@ -388,7 +394,7 @@ stream is passed on unchanged.
 Pass-through
 ~~~~~~~~~~~~
 
-``sb_repeat`` registers each southbound UI once on ``core_clk`` across the die
+``sb_repeat`` registers each southbound UI once on ``repeat_clk`` across the die
 and ``link_tx`` sends it on the next ``half_clk`` edge. Before the southbound
 link first starts reading, ``sb_tx`` sends zeros on every lane. During a
 retrain it sends whole idle frames. The training pattern passes through like
@@ -953,8 +959,12 @@ the branches are balanced and hold repair needs fewer delay cells. The
 forwarded-clock divider flops sit on an ungated branch and see the pad's
 slower falling delay (about 0.8 ns), about 2.6 ns in all.
 
-Clock gating has three levels. Branch gates clock the north band, the south
-band and the scheduler area. Each unit gates its own registers on their work,
+Clock gating has three kinds of gate, and no register sits more than two
+gates below the root of the ``core_clk`` tree. The two half-rate root gates,
+``u_half_gate`` (``half_clk``) and ``u_repeat_gate`` (``repeat_clk``), hang on
+the root and stay open at idle, and a gate that a unit hangs on one of them
+is the second and last gate above its registers. Branch gates clock the north
+band, the south band and the scheduler area. Each unit gates its own registers on their work,
 and synthesis adds a register-bank gate on every load enable of eight bits or
 more, except below the ``dram_io`` pin gate and the ``dram_sched``
 initialization gate: those unit gates already sit below a branch gate
@@ -997,8 +1007,7 @@ scheduler has work (initialization, calibration, a return-path reset, a queued
 access, an access or refresh in progress) and in the core cycle of each
 refresh tick, which comes once every eight SDRAM cycles. The command counter
 and the refresh prescaler (the tick group) advance once per SDRAM cycle on
-their own tick gate, which hangs on the ungated tree and is open in every core
-cycle with the phase flop low. The tick group never stops, because refresh
+``repeat_clk``. The tick group never stops, because refresh
 runs at idle and the command counter must stay in step with the free-running
 slot counter of the return domain.
 
@@ -1009,6 +1018,10 @@ Inside the units the gates are these:
   until the frame's commands and data are taken.
 * ``dram_sched`` gates its initialization sequencer apart from its bank and
   data-bus timers, both behind the scheduler gate.
+* ``nb_merge`` clocks its slot source at each northbound frame boundary and
+  the held local frame only at a boundary that takes it, each on its own
+  gate below ``half_clk``. Its training counter has a gate on ``core_clk``,
+  open for ``nb_train`` and while training patterns are sent.
 * ``dram_io`` clocks the SDRAM pin and burst registers only when the command
   changes or a write burst is in progress, the core side of both return FIFOs
   only for a post, a completion, a return hold or a change of the
@@ -1025,8 +1038,13 @@ Inside the units the gates are these:
 At idle the receive capture and FIFOs, the repeat and merge registers, the
 transmit registers, the deframer's frame assembly and CRC check, the tick
 group, the synchronizers, the return-clock slot counter and the clock trunk
-still run. The framer is not clocked at idle, and the scheduler and command
-queue only for the refresh ticks and the refreshes.
+still run. Of these, the repeat and merge registers, the FIFO read state and
+the tick group run on ``repeat_clk`` and the transmit registers on
+``half_clk``. The registers that stay on the ungated ``core_clk`` and run at
+idle are the phase flop, the synchronizers into the core, the
+forwarded-clock divider flops and the deframer's frame-end flag. The framer
+is not clocked at idle, and the scheduler and command queue only for the
+refresh ticks and the refreshes.
 
 Pass-through latency
 --------------------
