@@ -38,6 +38,7 @@ module amb_core #(
   // Clocks and resets
   logic         core_clk;
   logic         half_clk;
+  logic         repeat_clk;
   logic         north_clk;
   logic         south_clk;
   logic         sched_clk;
@@ -48,6 +49,7 @@ module amb_core #(
   logic         rbuf_write_clk;
   logic         phase;
   logic         half_enable;
+  logic         repeat_enable;
   logic         scan_shift;
   logic         north_enable;
   logic         south_enable;
@@ -258,8 +260,10 @@ module amb_core #(
 
   // Load the BIST mode only during reset. The register has no reset of its
   // own, because it must capture bist_en while every reset is asserted.
+  // half_clk runs on every core edge during the core reset, so it gives the
+  // register every edge on which it loads.
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge half_clk) begin
     if (!core_rst_n) begin
       bist_mode <= bist_en;
     end
@@ -311,6 +315,16 @@ module amb_core #(
     .enable      (half_enable),
     .test_enable (scan_shift),
     .gated_clk   (half_clk)
+  );
+
+  // Run repeat_clk on the other core edges, and on every edge during reset
+  assign repeat_enable = ~phase | ~core_rst_n;
+
+  amb_clock_gate u_repeat_gate (
+    .clk         (core_clk),
+    .enable      (repeat_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (repeat_clk)
   );
 
   // Keep the write-data buffer clocked until its read data is registered
@@ -422,6 +436,7 @@ module amb_core #(
     .test_enable   (scan_shift),
     .core_clk      (core_clk),
     .half_clk      (half_clk),
+    .repeat_clk    (repeat_clk),
     .core_rst_n    (func_rst_n),
     .phase         (phase),
     .read_enable   (sb_read_enable),
@@ -435,7 +450,7 @@ module amb_core #(
   );
 
   sb_repeat u_sb_repeat (
-    .core_clk        (core_clk),
+    .repeat_clk      (repeat_clk),
     .core_rst_n      (func_rst_n),
     .phase           (phase),
     .ui_valid        (sb_ui_valid),
@@ -471,6 +486,7 @@ module amb_core #(
     .test_enable   (scan_shift),
     .core_clk      (core_clk),
     .half_clk      (half_clk),
+    .repeat_clk    (repeat_clk),
     .core_rst_n    (func_rst_n),
     .phase         (phase),
     .read_enable   (nb_read_enable),
@@ -485,6 +501,8 @@ module amb_core #(
 
   nb_merge u_nb_merge (
     .core_clk          (core_clk),
+    .half_clk          (half_clk),
+    .repeat_clk        (repeat_clk),
     .core_rst_n        (func_rst_n),
     .test_enable       (scan_shift),
     .phase             (phase),
@@ -590,7 +608,7 @@ module amb_core #(
 
   dram_sched u_dram_sched (
     .clk                  (sched_clk),
-    .core_clk             (core_clk),
+    .repeat_clk           (repeat_clk),
     .rst_n                (func_rst_n),
     .test_enable          (scan_shift),
     .phase                (phase),
