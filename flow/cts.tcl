@@ -91,56 +91,325 @@ foreach name {u_core/func_rst_n u_core/core_rst_n u_core/bist_active} {
 }
 detailed_placement
 
-# Place each clock gate at the centre of the pins that it drives. The gates have
-# only a weak size, so each must drive a short wire into the root of its own tree.
-foreach inst [$block getInsts] {
-    if {![string match "sg13g2_*lgcp_1" [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    set xs {}
-    set ys {}
+# Return whether an instance is a clock gate
+proc is_clock_gate {inst} {
+    return [string match "sg13g2_*lgcp_1" [[$inst getMaster] getName]]
+}
+
+# Return the loads of a net as {iterm x y}
+proc net_loads {net} {
+    set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
+        lappend loads [list $iterm $x $y]
+    }
+    return $loads
+}
+
+# Return the clock gates whose clock pin is on a net
+proc gates_on {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [is_clock_gate [$iterm getInst]]} {
+            lappend gates [$iterm getInst]
         }
     }
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) - $width / 2)}]
-    set y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) - $height / 2)}]
-    $inst setLocation $x $y
+    return $gates
+}
+
+# Return the gates below a list of gates, at any depth
+proc gates_below {gates} {
+    set found {}
+    foreach gate $gates {
+        set below [gates_on [[$gate findITerm GCLK] getNet]]
+        lappend found {*}$below {*}[gates_below $below]
+    }
+    return $found
+}
+
+# Move an instance so that its centre lies at {x y} in dbu
+proc place_centred {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+}
+
+# Find the clock gates below the core clock's root net. A root gate has its
+# clock pin on the ungated net from the ref_clk pad, and a gate below it is
+# the second and last level.
+set core_root_net [[[$block findInst u_pad_ref_clk] findITerm p2c] getNet]
+set root_gates [gates_on $core_root_net]
+set core_gates [concat $root_gates [gates_below $root_gates]]
+set level_gates [dict create]
+foreach gate $root_gates {
+    foreach below [gates_on [[$gate findITerm GCLK] getNet]] {
+        dict set level_gates [$below getName] 2
+        foreach deeper [gates_below [list $below]] {
+            dict set level_gates [$deeper getName] 3
+        }
+    }
+}
+set deep_gates [lsearch -all -inline [dict values $level_gates] 3]
+puts "Core clock gates: [llength $root_gates] at the root, [llength [lsearch -all [dict values $level_gates] 2]] below them, [llength $deep_gates] on a third level"
+puts "Root gates: [lsort [lmap gate $root_gates {$gate getName}]]"
+if {[llength $deep_gates] > 0} {
+    puts "WARNING: [llength $deep_gates] clock gates pass two gates below the root buffer"
+}
+
+# Place every other clock gate at the centre of the pins that it drives.
+# The gates have only a weak size, so each must drive a short wire into the
+# root of its own tree.
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || $inst in $root_gates} continue
+    lassign [pin_centre [lmap load [net_loads [[$inst findITerm GCLK] getNet]] {lindex $load 0}]] x y
+    place_centred $inst [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+
+# Place the root gates in two columns either side of the core's centre, where
+# the root buffer will stand, so that the full-rate trunk ends there. Gates
+# with sinks to the west take the west column, and each column runs north to
+# south in the order of its gates' sinks.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set columns {west {} east {}}
+foreach gate $root_gates {
+    lassign [pin_centre [lmap load [net_loads [[$gate findITerm GCLK] getNet]] {lindex $load 0}]] x y
+    dict lappend columns [expr {[ord::microns_to_dbu $x] < $centre_x ? "west" : "east"}] [list $gate $y]
+}
+set column_x [dict create west [expr {$centre_x - 34000}] east [expr {$centre_x + 22000}]]
+set centre_row [expr {($centre_y - [$core yMin]) / $row_height}]
+dict for {side entries} $columns {
+    set entries [lsort -real -decreasing -index 1 $entries]
+    set row [expr {$centre_row + [llength $entries] / 2}]
+    set x [dict get $column_x $side]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    foreach entry $entries {
+        set gate [lindex $entry 0]
+        $gate setLocation $x [expr {[$core yMin] + $row * $row_height}]
+        $gate setPlacementStatus FIRM
+        incr row -1
+    }
 }
 detailed_placement
 
-# Build the trees of core_clk and the receive clocks.
-# The fanout limit of 8 binds the clock nets too, so leaves are clusters of at most 8 sinks.
-# The tree builder's own balancing of registers against the clock gates on one
-# net put a chain of 14 buf_16 on half_clk (3.9 ns at its registers), and
-# buffers every 100 um added a level to each gated tree: without the first and
-# with 250 um the latest sink came 0.55 ns earlier at the same median.
+# Drive the 0.6 mm from the ref_clk pad to the core from one buffer at the
+# core's edge. The pad alone gives a slow edge at the root buffer in the
+# core's centre.
+set pad [$block findInst u_pad_ref_clk]
+set pad_box [$pad getBBox]
+set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + 2000}]
+insert_buffer -net [$core_root_net getName] -buffer_cell sg13g2_buf_16 \
+    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+    -buffer_name clkbuf_pad_core_ref_clk
+set pad_buffer [[lindex [net_loads [[$pad findITerm p2c] getNet]] 0 0] getInst]
+set trunk_net [[$pad_buffer findITerm X] getNet]
+
+# Put the root buffer at the core's centre between the gate columns
+insert_buffer -net [$trunk_net getName] -buffer_cell sg13g2_buf_16 \
+    -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+    -buffer_name clkroot_core -net_name clkroot_core
+set root_driver [[[lindex [net_loads [[$pad_buffer findITerm X] getNet]] 0 0] getInst] findITerm X]
+
+# Split sinks {iterm x y} into clusters of at most 8 that span at most span
+# um, halving along the longer side
+proc split_sinks {loads span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 1 || ([llength $loads] <= 8 && max($width, $height) <= [ord::microns_to_dbu $span])} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]]
+}
+
+# Group sinks {iterm x y} into clusters of at most 8 that span at most span um,
+# merging the pair of clusters that gives the smallest span first
+proc merge_sinks {loads span} {
+    if {[llength $loads] > 128} {
+        return [concat {*}[lmap half [split_loads $loads] {merge_sinks $half $span}]]
+    }
+    set limit [ord::microns_to_dbu $span]
+    set clusters [lmap load $loads {list [list $load] [lindex $load 1] [lindex $load 2] [lindex $load 1] [lindex $load 2]}]
+    while {1} {
+        set best ""
+        set best_span $limit
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            lassign [lindex $clusters $i] members x0 y0 x1 y1
+            for {set j [expr {$i + 1}]} {$j < [llength $clusters]} {incr j} {
+                lassign [lindex $clusters $j] other u0 v0 u1 v1
+                if {[llength $members] + [llength $other] > 8} continue
+                set merged [expr {max(max($x1, $u1) - min($x0, $u0), max($y1, $v1) - min($y0, $v0))}]
+                if {$merged <= $best_span} {
+                    set best [list $i $j]
+                    set best_span $merged
+                }
+            }
+        }
+        if {$best eq ""} break
+        lassign $best i j
+        lassign [lindex $clusters $i] members x0 y0 x1 y1
+        lassign [lindex $clusters $j] other u0 v0 u1 v1
+        set clusters [lreplace $clusters $j $j]
+        lset clusters $i [list [concat $members $other] [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] \
+            [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+    }
+    return [lmap cluster $clusters {lindex $cluster 0}]
+}
+
+# Cluster sinks by halving or by merging, whichever needs fewer clusters
+proc cluster_sinks {loads span} {
+    set halved [split_sinks $loads $span]
+    set merged [merge_sinks $loads $span]
+    return [expr {[llength $merged] < [llength $halved] ? $merged : $halved}]
+}
+
+# Drive the loads of a clock net from buffers at the centres of clusters of at
+# most 8 loads, level by level, until at most limit loads remain beside those
+# in keep. Sinks further than reach um from the driver always get a buffer
+# of their own cluster, since a long leaf wire gives a slow edge at their pins,
+# and a leaf cluster spans at most 300 um for the same reason. A buf_4 drives
+# each leaf cluster, a buf_8 each cluster of buffers.
+proc build_clock_levels {driver prefix limit reach {keep {}}} {
+    set level 0
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set reach [ord::microns_to_dbu $reach]
+    while {1} {
+        set loads {}
+        set far 0
+        foreach load [net_loads [$driver getNet]] {
+            if {[lindex $load 0] in $keep} continue
+            lappend loads $load
+            if {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) > $reach} {
+                set far 1
+            }
+        }
+        if {[llength $loads] + [llength $keep] <= $limit && ($level > 0 || !$far)} break
+        if {[llength $loads] <= 1 && $level > 0} break
+        set count 0
+        set clusters [split_loads $loads]
+        if {$level == 0} {
+            set clusters [cluster_sinks $loads 300]
+        }
+        foreach cluster $clusters {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
+            insert_buffer -buffer_cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
+                -load_pins [sta_pins [lmap load $cluster {lindex $load 0}]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${prefix}_${level}_$count -net_name ${prefix}_${level}_$count
+            incr count
+        }
+        incr level
+    }
+    return $level
+}
+
+# Hang the root gates on buffers of at most 8 gates each beside the root buffer
+set count 0
+set gate_buffers {}
+foreach cluster [split_loads [lmap gate $root_gates {
+    set iterm [$gate findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+}]] {
+    lassign [pin_centre [lmap load $cluster {lindex $load 0}]] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pins [lmap load $cluster {lindex $load 0}]] \
+        -location [list $x $y] -buffer_name clkroot_gates_$count -net_name clkroot_gates_$count
+    lappend gate_buffers [[[[[lindex $cluster 0 0] getNet] getFirstOutput] getInst] findITerm A]
+    incr count
+}
+
+# Give the full-rate registers short branches of their own below one buffer
+# beside the root buffer, so that the tree stage can delay them all with one
+# chain of delay cells. The scan clock multiplexers of the receive and return
+# domains and the inverters of the forwarded-clock dividers hang on the root
+# buffer apart from them: the dividers must keep their early clock, since it
+# sets where the forwarded clocks' edges fall against their data.
+set full_rate {}
+foreach load [net_loads [$root_driver getNet]] {
+    set iterm [lindex $load 0]
+    if {$iterm in $gate_buffers} continue
+    if {[regexp {^sg13g2_(s?df|dl[lh])} [[[$iterm getInst] getMaster] getName]]} {
+        lappend full_rate $iterm
+    }
+}
+lassign [$root_driver getAvgXY] found x y
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pins $full_rate] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkfull_root -net_name clkfull_root
+set full_root [[[[lindex $full_rate 0] getNet] getFirstOutput] getInst]
+set levels [build_clock_levels [$full_root findITerm X] clkfull 8 100]
+puts "Full-rate branches: [llength $full_rate] sinks, $levels levels below their own root"
+build_clock_levels $root_driver clkside 8 100 [concat $gate_buffers [list [$full_root findITerm A]]]
+
+# Build the tree of each core clock gate for its own sinks with as few
+# buffers as the fanout limit allows. Each gate drives one buffer beside it:
+# a buf_16 where that buffer drives more than 1 mm of wire to the rest of the
+# branch, as a root gate's buffer does, and a buf_8 otherwise.
+foreach gate $core_gates {
+    set prefix clkgate_[$gate getId]
+    set gclk [$gate findITerm GCLK]
+    set loads [lmap load [net_loads [$gclk getNet]] {lindex $load 0}]
+    if {[llength $loads] == 0} continue
+    build_clock_levels $gclk $prefix 8 100
+    lassign [$gclk getAvgXY] found x y
+    set wire 0
+    set loads {}
+    foreach load [net_loads [$gclk getNet]] {
+        lappend loads [lindex $load 0]
+        set wire [expr {$wire + abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+    }
+    insert_buffer -buffer_cell [expr {$wire > [ord::microns_to_dbu 1000] ? "sg13g2_buf_16" : "sg13g2_buf_8"}] \
+        -load_pins [sta_pins $loads] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_top -net_name ${prefix}_top
+}
+detailed_placement
+
+# Build the trees of the receive and return clocks behind their multiplexers.
+# The tree builder takes only the nets listed, so every gated net below the
+# multiplexers is listed too. The fanout limit of 8 binds the clock nets too,
+# so leaves are clusters of at most 8 sinks.
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+            lappend loads {*}[tree_loads [[$inst findITerm X] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set cts_nets {}
+foreach iterm [tree_loads [$root_driver getNet]] {
+    set inst [$iterm getInst]
+    if {![string match "sg13g2_mux2_*" [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    lappend cts_nets [$output getName]
+    foreach gate [concat [gates_on $output] [gates_below [gates_on $output]]] {
+        lappend cts_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+}
+set cts_nets [lsort -unique $cts_nets]
+puts "Receive and return clock nets for the tree builder: [llength $cts_nets]"
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
+    -root_buf sg13g2_buf_16 -clk_nets [join $cts_nets] \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -no_insertion_delay -apply_ndr none
 
-# Drive the 0.7 mm from the ref_clk pad to the core from one buffer at the core's
-# edge. The pad alone gives a slow edge at the root buffer in the core's centre.
-set pad [$block findInst u_pad_ref_clk]
-set pad_box [$pad getBBox]
-set core [$block getCoreArea]
-set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-set root_y [expr {[$core yMin] + 2000}]
-set root_net [[$pad findITerm p2c] getNet]
-insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_16 \
-    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-    -buffer_name clkbuf_pad_core_ref_clk
-
-# Buffer each clock gate that drives more than one tree root, right beside the gate
-foreach inst [$block getInsts] {
-    if {![string match "sg13g2_*lgcp_1" [[$inst getMaster] getName]]} continue
+# Buffer each receive-domain clock gate that drives more than one tree root, right beside the gate
+set cts_gates [lsearch -all -inline -not -regexp [lmap inst [$block getInsts] {
+    expr {[is_clock_gate $inst] && $inst ni $core_gates ? $inst : ""}}] {^$}]
+foreach inst $cts_gates {
     set net [[$inst findITerm GCLK] getNet]
     if {[llength [$net getITerms]] < 3} continue
     lassign [[$inst findITerm GCLK] getAvgXY] found x y
@@ -149,16 +418,13 @@ foreach inst [$block getInsts] {
         -buffer_name clkbuf_gate_[$inst getId]
 }
 
-# Move each clock gate that drives a single buffer right beside that buffer.
-# The tree builder put the root buffer of a gated tree up to 100 um from its
-# gate, and the weak gate took 0.38 ns to drive that wire; the parent tree's
-# buffer drives the gate's input instead. This took the gated sinks of
-# south_clk from 3.60 to 3.34 ns.
+# Move each receive-domain clock gate that drives a single buffer right beside
+# that buffer. The tree builder put the root buffer of a gated tree up to
+# 100 um from its gate, and the weak gate took 0.38 ns to drive that wire.
 set moved 0
-foreach inst [$block getInsts] {
-    if {![string match "sg13g2_*lgcp_1" [[$inst getMaster] getName]]} continue
+foreach inst $cts_gates {
     set net [[$inst findITerm GCLK] getNet]
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    set loads [lmap load [net_loads $net] {lindex $load 0}]
     if {[llength $loads] != 1} continue
     set load_inst [[lindex $loads 0] getInst]
     if {![string match "sg13g2_buf_*" [[$load_inst getMaster] getName]]} continue
@@ -189,7 +455,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
-# Return the latest rising arrival in ns of core_clk or half_clk at a clock pin
+# Name the core clock and the clocks generated on its gates' outputs
+set core_clocks {core_clk}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_ports -quiet [get_full_name $source]] ne ""} continue
+        if {[string match "sg13g2_*lgcp_*" [get_property [get_cells -of_objects $source] ref_name]]} {
+            lappend core_clocks [get_name $clock]
+        }
+    }
+}
+puts "Core clocks: $core_clocks"
+
+# Return the latest rising arrival in ns of a core clock at a clock pin
 proc clock_arrival {pin {wanted "^"}} {
     worst_slack -max
     set latest {}
@@ -198,7 +476,7 @@ proc clock_arrival {pin {wanted "^"}} {
         while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {[v^]max (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock edge]} continue
-            if {$clock ni {core_clk half_clk} || $edge ne $wanted} continue
+            if {$clock ni $::core_clocks || $edge ne $wanted} continue
             set arrival [expr {[$path arrival] * 1e9}]
             if {$latest eq "" || $arrival > $latest} {
                 set latest $arrival
@@ -264,6 +542,10 @@ proc clock_branch {net} {
     if {$movable && $high > -1e9 && ($high < $lift_below || [llength $direct] == 0)} {
         return [list $low $high $probe]
     }
+    # A branch with only falling-edge sinks moves with its parent
+    if {$movable && $high == -1e9} {
+        return [list $low $high ""]
+    }
     # Registers far ahead of the target that hang directly on a net that keeps
     # its late loads, such as the phase flop beside the gates on the trunk
     if {[llength $direct] > 0} {
@@ -273,7 +555,7 @@ proc clock_branch {net} {
     # Keep the early branches below a net that cannot move as a whole
     foreach branch $branches {
         lassign $branch branch_net branch_low branch_high branch_probe
-        if {$branch_high < $lift_below} {
+        if {$branch_high < $lift_below && $branch_probe ne ""} {
             lappend ::early_nets [list $branch_net $branch_probe]
         }
     }
@@ -284,7 +566,7 @@ proc clock_branch {net} {
 proc receive_sampling_pins {rx_clock} {
     worst_slack -max
     set names [lsort -unique [lmap path_end [find_timing_paths -from [get_clocks $rx_clock] \
-        -to [get_clocks {core_clk half_clk}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] \
+        -to [get_clocks $::core_clocks] -path_delay max -group_path_count 1000 -endpoint_path_count 1] \
         {get_full_name [get_cells -of_objects [get_property $path_end endpoint]]}]]
     return [lsearch -all -inline -not [lmap name $names {get_pins -quiet $name/CLK}] ""]
 }
@@ -476,13 +758,14 @@ repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 # one corner does not. These ports are judged one corner at a time.
 set forwarded_outputs [get_ports {sb_tx_data* nb_tx_data* dram_cke dram_cs_n* dram_ras_n dram_cas_n dram_we_n dram_ba* dram_addr* dram_dqm dram_dq*}]
 set_false_path -hold -to $forwarded_outputs
-# half_clk, a generated clock, gets the same mixed latency: the session saw hold
-# at -0.61 ns into the transmit registers where the fast corner alone reads
-# +0.41 ns, and the delay cells that repair put there broke setup by 0.92 ns.
-# Its paths get hold repair in a session with the fast corner alone
-# (flow/cts_test.tcl).
-set_false_path -hold -to [get_clocks half_clk]
-set_false_path -hold -from [get_clocks half_clk]
+# The clocks generated on the core clock's gates (half_clk) get the same mixed
+# latency: the session saw hold at -0.61 ns into the transmit registers where
+# the fast corner alone reads +0.41 ns, and the delay cells that repair put
+# there broke setup by 0.92 ns. Their paths get hold repair in a session with
+# the fast corner alone (flow/cts_test.tcl).
+set gated_clocks [get_clocks [lrange $core_clocks 1 end]]
+set_false_path -hold -to $gated_clocks
+set_false_path -hold -from $gated_clocks
 
 # Repair hold with the small delay cells only. The largest one adds 0.7 to 1.1 ns
 # at the slow corner and broke setup on paths that share a hold-critical stage.
@@ -491,8 +774,8 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 20 -
 repair_timing -setup -repair_tns 100 -max_passes 5 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 20 -verbose
 unset_path_exceptions -hold -to $forwarded_outputs
-unset_path_exceptions -hold -to [get_clocks half_clk]
-unset_path_exceptions -hold -from [get_clocks half_clk]
+unset_path_exceptions -hold -to $gated_clocks
+unset_path_exceptions -hold -from $gated_clocks
 unset_path_exceptions -setup -from [get_ports dram_dq*]
 unset_path_exceptions -setup -to $forwarded_outputs
 detailed_placement

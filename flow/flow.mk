@@ -140,6 +140,12 @@ insertion: $(FLOW_DIR)/4_cts.odb
 	INSERTION_DB=$(if $(wildcard $(FLOW_DIR)/6_final.odb),$(FLOW_DIR)/6_final.odb,$<) \
 	    $(PIN) $(OPENROAD) flow/insertion.tcl
 
+# Clock tree cells and sinks by branch of the core clock, after the tree stage
+CENSUS_DB ?= $(FLOW_DIR)/4_cts.odb
+.PHONY: clock-census
+clock-census: flow/clock_census.tcl $(CENSUS_DB)
+	CENSUS_DB=$(CENSUS_DB) $(PIN) $(OPENROAD) flow/clock_census.tcl
+
 define final_report
 $(FLOW_REPORTS)/final_$(1)_$(2)_summary.txt: flow/report_mode.tcl flow/checks.tcl constraints/$(1).sdc $(FLOW_DIR)/6_final.gds
 	MODE=$(1) STAGE=final CORNER=$(2) $(PIN) $(OPENROAD) flow/report_mode.tcl > $(FLOW_DIR)/report_final_$(1)_$(2).log 2>&1 || (tail -20 $(FLOW_DIR)/report_final_$(1)_$(2).log; exit 1)

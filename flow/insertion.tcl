@@ -20,6 +20,17 @@ if {[regexp {/[56]_[^/]*$} $database]} {
     estimate_parasitics -placement
 }
 puts "Measuring core_clk insertion in $database against $limit ns"
+
+# Name the core clock and the clocks generated on its gates' outputs
+set core_clocks {core_clk}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_ports -quiet [get_full_name $source]] ne ""} continue
+        if {[string match "sg13g2_*lgcp_*" [get_property [get_cells -of_objects $source] ref_name]]} {
+            lappend core_clocks [get_name $clock]
+        }
+    }
+}
 report_worst_slack -max -digits 3
 
 # Return {clock edge arrival} of the latest transition rf at a pin, with the
@@ -31,7 +42,7 @@ proc latest_arrival {pin rf} {
         while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {[v^]max (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
-            if {$clock ni {core_clk half_clk}} continue
+            if {$clock ni $::core_clocks} continue
             set arrival [expr {[$path arrival] * 1e9}]
             if {$latest eq "" || $arrival > [lindex $latest 2]} {
                 set latest [list $clock [expr {$mark eq "^" ? "rise" : "fall"}] $arrival]
@@ -49,12 +60,12 @@ foreach edge {rise fall} {
     set pad_arrival($edge) [lindex [latest_arrival $port $edge] 2]
 }
 
-# Measure every register and macro clock pin on the core clock and half_clk.
+# Measure every register and macro clock pin on the core clocks.
 # Clock gates are part of the tree, not its sinks. Every sink captures on its
 # rising clock pin, so a sink whose rise comes from the falling edge at the pad
 # is a falling-edge sink (the forwarded-clock dividers).
 set sinks {}
-foreach pin [all_registers -clock_pins -clock [get_clocks {core_clk half_clk}]] {
+foreach pin [all_registers -clock_pins -clock [get_clocks $core_clocks]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match "sg13g2_*lgcp_*" $cell]} continue
     lassign [latest_arrival $pin rise] clock edge arrival
