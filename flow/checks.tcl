@@ -117,3 +117,17 @@ proc pin_centre {iterms} {
     set count [llength $iterms]
     return [list [ord::dbu_to_microns [expr {round($xs / $count)}]] [ord::dbu_to_microns [expr {round($ys / $count)}]]]
 }
+
+# Return the names of the clocks generated on clock gate outputs (half_clk)
+proc gate_clocks {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_ports -quiet [get_full_name $source]] ne ""} continue
+            if {[string match "sg13g2_*lgcp_*" [get_property [get_cells -of_objects $source] ref_name]]} {
+                lappend names [get_name $clock]
+            }
+        }
+    }
+    return $names
+}

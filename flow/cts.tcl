@@ -456,15 +456,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
 # Name the core clock and the clocks generated on its gates' outputs
-set core_clocks {core_clk}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        if {[get_ports -quiet [get_full_name $source]] ne ""} continue
-        if {[string match "sg13g2_*lgcp_*" [get_property [get_cells -of_objects $source] ref_name]]} {
-            lappend core_clocks [get_name $clock]
-        }
-    }
-}
+set core_clocks [concat core_clk [gate_clocks]]
 puts "Core clocks: $core_clocks"
 
 # Return the latest rising arrival in ns of a core clock at a clock pin
@@ -763,7 +755,7 @@ set_false_path -hold -to $forwarded_outputs
 # the fast corner alone reads +0.41 ns, and the delay cells that repair put
 # there broke setup by 0.92 ns. Their paths get hold repair in a session with
 # the fast corner alone (flow/cts_test.tcl).
-set gated_clocks [get_clocks [lrange $core_clocks 1 end]]
+set gated_clocks [get_clocks [gate_clocks]]
 set_false_path -hold -to $gated_clocks
 set_false_path -hold -from $gated_clocks
 

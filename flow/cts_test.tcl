@@ -2,9 +2,10 @@
 # a session of its own after the functional repair of flow/cts.tcl. It reads
 # HOLD_FROM and writes HOLD_TO, both database names under FLOW_DIR.
 # HOLD_CORNERS is "slow fast" (the default) or "fast". With both corners
-# loaded, half_clk gets the slow corner's latency up to its gate at the fast
-# corner too, so its paths are left out; with the fast corner alone only its
-# paths are repaired, since the other paths were repaired with both corners.
+# loaded, a clock generated on a clock gate (half_clk) gets the slow corner's
+# latency up to its gate at the fast corner too, so its paths are left out;
+# with the fast corner alone only its paths are repaired, since the other paths
+# were repaired with both corners.
 set hold_mode $::env(HOLD_MODE)
 set timing_corners [expr {[info exists ::env(HOLD_CORNERS)] ? $::env(HOLD_CORNERS) : {slow fast}}]
 set name_suffix [expr {[llength $timing_corners] == 1 ? "_$timing_corners" : ""}]
@@ -25,22 +26,22 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1}
 # that func mode, where port A runs on dram_rclk, does not have.
 # One round left -0.15 ns in shift once its buffers were legalized, so the
 # repair runs twice with placement between.
-set half_clocks [get_clocks -quiet half_clk]
-if {[llength $half_clocks] > 0} {
+set gated_names [gate_clocks]
+if {[llength $gated_names] > 0} {
     if {[llength $timing_corners] > 1} {
-        set_false_path -hold -to $half_clocks
-        set_false_path -hold -from $half_clocks
+        set_false_path -hold -to [get_clocks $gated_names]
+        set_false_path -hold -from [get_clocks $gated_names]
     } else {
         set other_names {}
         foreach clock [all_clocks] {
-            if {[get_name $clock] ne "half_clk"} {
+            if {[get_name $clock] ni $gated_names} {
                 lappend other_names [get_name $clock]
             }
         }
         set_false_path -hold -from [get_clocks $other_names] -to [get_clocks $other_names]
     }
 } elseif {[llength $timing_corners] == 1} {
-    error "mode $hold_mode has no half_clk to repair with one corner"
+    error "mode $hold_mode has no clock generated on a clock gate to repair with one corner"
 }
 estimate_parasitics -placement
 report_corners $flow_dir/reports/cts_${hold_mode}${name_suffix}_before.txt

@@ -1,5 +1,6 @@
 # Core clock insertion from the ref_clk pad input to every sink, slow corner
 source flow/setup.tcl
+source flow/checks.tcl
 set database [expr {[info exists ::env(INSERTION_DB)] ? $::env(INSERTION_DB) : "build/flow/4_cts.odb"}]
 set limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.5}]
 set report build/flow/reports/insertion.txt
@@ -22,15 +23,7 @@ if {[regexp {/[56]_[^/]*$} $database]} {
 puts "Measuring core_clk insertion in $database against $limit ns"
 
 # Name the core clock and the clocks generated on its gates' outputs
-set core_clocks {core_clk}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        if {[get_ports -quiet [get_full_name $source]] ne ""} continue
-        if {[string match "sg13g2_*lgcp_*" [get_property [get_cells -of_objects $source] ref_name]]} {
-            lappend core_clocks [get_name $clock]
-        }
-    }
-}
+set core_clocks [concat core_clk [gate_clocks]]
 report_worst_slack -max -digits 3
 
 # Return {clock edge arrival} of the latest transition rf at a pin, with the
