@@ -71,8 +71,9 @@ def row_name(kind, group, clock):
         return "Clock tree under each root gate, unit-level subtrees included", short(condense(group))
     if kind == "tree_root":
         source, reach = group.split(":")
-        reach = {"to_gates": "gates", "to_flops": "flops", "to_other": "other loads"}[reach]
-        return "Ungated root trees", f"{source} trunk to {reach}"
+        reach = {"to_gates": "to gates", "to_flops": "to flops", "to_other": "to other loads",
+                 "shared": "shared by several kinds of load"}[reach]
+        return "Ungated root trees", f"{source} trunk {reach}"
     if kind == "clock_pad":
         return "Ungated root trees", f"{clock} pad net"
     if kind in ("mux", "tree_mux"):

@@ -347,19 +347,17 @@ foreach inst [get_cells *] {
                     add_power [list tree_mux $source [mux_clock $source]] $power 1 0.0
                 }
                 root {
-                    # Split a shared trunk cell by the sinks below it; a dummy load takes its driver's split
+                    # Sort a trunk cell by the kinds of sink below it: gates, flops,
+                    # other loads, or shared where it drives more than one kind. A
+                    # dummy load goes with its driver.
                     set output [output_net $db_inst]
                     set counts [expr {$output eq "NULL" ? {gates 0 flops 0 other 0} : [sink_counts $output]}]
                     if {[tcl::mathop::+ {*}[dict values $counts]] == 0} {
                         set counts [sink_counts [input_net $db_inst]]
                     }
-                    set sinks [tcl::mathop::+ {*}[dict values $counts]]
-                    dict for {reach count} $counts {
-                        if {$count == 0} continue
-                        set share [expr {double($count) / $sinks}]
-                        add_power [list tree_root $source:to_$reach $source] \
-                            [lmap value [lrange $power 0 2] {expr {$value * $share}}] $share 0.0
-                    }
+                    set reaches [lmap {reach count} $counts {expr {$count > 0 ? $reach : [continue]}}]
+                    set reach [expr {[llength $reaches] == 1 ? "to_[lindex $reaches 0]" : "shared"}]
+                    add_power [list tree_root $source:$reach $source] $power 1 0.0
                 }
             }
             continue
