@@ -208,8 +208,10 @@ insert_buffer -net [$core_root_net getName] -buffer_cell sg13g2_buf_16 \
 set pad_buffer [[lindex [net_loads [[$pad findITerm p2c] getNet]] 0 0] getInst]
 set trunk_net [[$pad_buffer findITerm X] getNet]
 
-# Put the root buffer at the core's centre between the gate columns
-insert_buffer -net [$trunk_net getName] -buffer_cell sg13g2_buf_16 \
+# Put the root buffer at the core's centre between the gate columns. It
+# drives only buffers close by and one wire to the divider inverters and the
+# scan multiplexers, so a buf_8 serves.
+insert_buffer -net [$trunk_net getName] -buffer_cell sg13g2_buf_8 \
     -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
     -buffer_name clkroot_core -net_name clkroot_core
 set root_driver [[[lindex [net_loads [[$pad_buffer findITerm X] getNet]] 0 0] getInst] findITerm X]
@@ -348,15 +350,40 @@ set levels [build_clock_levels [$full_root findITerm X] clkfull 8 100]
 puts "Full-rate branches: [llength $full_rate] sinks, $levels levels below their own root"
 build_clock_levels $root_driver clkside 8 100 [concat $gate_buffers [list [$full_root findITerm A]]]
 
+# Return the capacitance in pF of the liberty pin of an iterm
+proc pin_capacitance {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [get_property [lindex [get_lib_pins */[$master getName]/[[$iterm getMTerm] getName]] 0] capacitance]
+}
+
 # Build the tree of each core clock gate for its own sinks with as few
-# buffers as the fanout limit allows. Each gate drives one buffer beside it:
-# a buf_16 where that buffer drives more than 1 mm of wire to the rest of the
-# branch, as a root gate's buffer does, and a buf_8 otherwise.
+# buffers as the fanout limit and the clock-pin slew allow. A gate below a
+# root gate drives its sinks itself where they and their wire load it with
+# 25 fF at most, which gave at most 0.12 ns of slew at the typical corner on
+# the placed design, with room for routing below the 0.15 ns limit.
+# Every other gate drives one buffer beside it: a buf_16 where that buffer
+# drives more than 1 mm of wire to the rest of the branch, as a root gate's
+# buffer does, and a buf_8 otherwise.
+set direct_gates 0
 foreach gate $core_gates {
     set prefix clkgate_[$gate getId]
     set gclk [$gate findITerm GCLK]
-    set loads [lmap load [net_loads [$gclk getNet]] {lindex $load 0}]
+    set loads [net_loads [$gclk getNet]]
     if {[llength $loads] == 0} continue
+    if {$gate ni $root_gates && [llength $loads] <= 8} {
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set wire [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set load_cap [expr {1.5 * $wire * 1.448e-4}]
+        foreach load $loads {
+            set load_cap [expr {$load_cap + [pin_capacitance [lindex $load 0]]}]
+        }
+        if {$load_cap <= 0.025} {
+            incr direct_gates
+            continue
+        }
+    }
     build_clock_levels $gclk $prefix 8 100
     lassign [$gclk getAvgXY] found x y
     set wire 0
@@ -369,6 +396,7 @@ foreach gate $core_gates {
         -load_pins [sta_pins $loads] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${prefix}_top -net_name ${prefix}_top
 }
+puts "Clock gates that drive their sinks without a buffer: $direct_gates"
 detailed_placement
 
 # Build the trees of the receive and return clocks behind their multiplexers.
@@ -525,6 +553,11 @@ proc clock_branch {net} {
             continue
         }
         lappend branches [list [lindex $outputs 0] {*}$range]
+        # Delay a root gate's branch below the gate, where the delay cells stop
+        # with the gate, not on the full-rate net above it
+        if {$inst in $::root_gates} {
+            set movable 0
+        }
         set low [expr {min($low, [lindex $range 0])}]
         if {[lindex $range 1] > $high} {
             set high [lindex $range 1]
