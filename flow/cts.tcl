@@ -565,6 +565,17 @@ proc clock_branch {net} {
         }
     }
     if {$movable && $high > -1e9 && ($high < $lift_below || [llength $direct] == 0)} {
+        # A branch with late sinks never moves as a whole, so its early
+        # branches move on their own, such as the transmit registers beside
+        # the gate of the SDRAM pins on half_clk
+        if {$high >= $lift_below} {
+            foreach branch $branches {
+                lassign $branch branch_net branch_low branch_high branch_probe
+                if {$branch_high < $lift_below && $branch_probe ne ""} {
+                    lappend ::early_nets [list $branch_net $branch_probe]
+                }
+            }
+        }
         return [list $low $high $probe]
     }
     # A branch with only falling-edge sinks moves with its parent
