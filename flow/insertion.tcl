@@ -1,5 +1,6 @@
 # Core clock insertion from the ref_clk pad input to every sink, slow corner
 source flow/setup.tcl
+source flow/checks.tcl
 set database [expr {[info exists ::env(INSERTION_DB)] ? $::env(INSERTION_DB) : "build/flow/4_cts.odb"}]
 set limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.5}]
 set report build/flow/reports/insertion.txt
@@ -20,6 +21,9 @@ if {[regexp {/[56]_[^/]*$} $database]} {
     estimate_parasitics -placement
 }
 puts "Measuring core_clk insertion in $database against $limit ns"
+
+# Name the core clock and the clocks generated on its gates' outputs
+set core_clocks [concat core_clk [gate_clocks]]
 report_worst_slack -max -digits 3
 
 # Return {clock edge arrival} of the latest transition rf at a pin, with the
@@ -31,7 +35,7 @@ proc latest_arrival {pin rf} {
         while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {[v^]max (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
-            if {$clock ni {core_clk half_clk}} continue
+            if {$clock ni $::core_clocks} continue
             set arrival [expr {[$path arrival] * 1e9}]
             if {$latest eq "" || $arrival > [lindex $latest 2]} {
                 set latest [list $clock [expr {$mark eq "^" ? "rise" : "fall"}] $arrival]
@@ -49,12 +53,12 @@ foreach edge {rise fall} {
     set pad_arrival($edge) [lindex [latest_arrival $port $edge] 2]
 }
 
-# Measure every register and macro clock pin on the core clock and half_clk.
+# Measure every register and macro clock pin on the core clocks.
 # Clock gates are part of the tree, not its sinks. Every sink captures on its
 # rising clock pin, so a sink whose rise comes from the falling edge at the pad
 # is a falling-edge sink (the forwarded-clock dividers).
 set sinks {}
-foreach pin [all_registers -clock_pins -clock [get_clocks {core_clk half_clk}]] {
+foreach pin [all_registers -clock_pins -clock [get_clocks $core_clocks]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match "sg13g2_*lgcp_*" $cell]} continue
     lassign [latest_arrival $pin rise] clock edge arrival
