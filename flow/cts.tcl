@@ -74,9 +74,21 @@ proc build_fanout_tree {driver prefix} {
         -buffer_name ${prefix}_root -net_name ${prefix}_root
 }
 
+set block [ord::get_db_block]
+
+# Hold the clock multiplexers where placement put them, beside their pads.
+# Left free, u_nb_clock_mux moved about 460 um into the core during this stage,
+# and the longer pad net put the receive clock at its capture flops 0.15 ns
+# after the flops that sample them, so northbound pass-through took a whole
+# extra cycle.
+foreach inst [$block getInsts] {
+    if {[string match "*_clock_mux/*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Rebuild the reset nets and the BIST select as balanced trees. Placement repair
 # strings buf_4 stages into chains up to seven deep, which missed recovery by 0.57 ns.
-set block [ord::get_db_block]
 foreach name {u_core/func_rst_n u_core/core_rst_n u_core/bist_active} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
