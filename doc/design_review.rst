@@ -432,3 +432,101 @@ that change, before the RTL changed.
        the gate's lead over beat 0 at tRCD 1
      - ``return_clock`` and ``idle`` on the final netlist, and a read at
        tRCD 1 where the SDRAM model allows it
+
+Review of the power-recovery implementation
+-------------------------------------------
+
+The RTL, constraints and tree stage of the change (``repeat_clk`` beside
+``half_clk``, the folded frame check, the return clock gate and the core
+clock tree built by hand) were reviewed at commit ``30fde6c``. The figures
+come from ``make bench`` and from the flow run through the tree stage
+(``4_cts.odb``, placement parasitics, slow corner unless stated), on that
+commit and, for comparison, on commit ``deb11f0`` before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``make check-pass-latency`` on the tree database gives 10.07 cycles
+       northbound. The ``nb_rx_clk`` capture flops are reached at 2.40 ns
+       and the earliest synchronizer at 2.39 ns, so a whole receive cycle
+       is counted. Before the change the same check gave 9.10 cycles
+       (2.11 and 2.20 ns). Between placement and the first tree database
+       ``u_nb_clock_mux`` moves from (2310.7, 2033.6) to (2145.6, 1738.8) um,
+       about 460 um further from its pad, so the pad drives 0.212 pF
+       instead of 0.158 pF and the multiplexer takes 0.60 ns instead of
+       0.45 ns. At the worst start phase northbound would come to about
+       10.9 cycles
+     - serious
+     - keep the receive clock multiplexers beside their pads through the
+       tree stage, and judge the receive-sampling target by the early
+       arrival at the synchronizers against the late arrival at the capture
+       flops, as the check does
+     - ``make check-pass-latency`` on the tree database and on the final
+       database
+   * - S2
+     - Finding Q1 is covered by runs/power_recovery_trial.rst, which does
+       not exist, and no run record holds the trial tree that Q4 requires.
+       The change lands without the idle power that it was made for
+     - moderate
+     - record the trial tree of the whole structure with its insertion,
+       idle power and both ratios before the next full run
+     - ``make insertion`` and ``make power-breakdown`` on the trial tree
+   * - S3
+     - The tree stage lifts branches that run at idle with delay cells: 4
+       ``sg13g2_dlygate4sd3_1`` and 3 ``sg13g2_dlygate4sd1_1`` below
+       ``u_half_gate``, 1 ``sg13g2_dlygate4sd3_1`` below ``u_repeat_gate``
+       and 2 on the full-rate branch (lifted from 2.05 to 2.89 ns). The
+       floor of the power-recovery structure counts none of them, and the
+       trunk has 21 tree cells against the 16 of the floor
+     - minor
+     - count the lift cells in the floor, or leave the branches that run
+       at idle out of the lift where hold allows it
+     - ``make clock-census`` and the power breakdown of the trial tree
+   * - S4
+     - The specification's *Scan* section gives 2,965 scan flops in chains
+       of 370 and 371 without naming a run. The changed RTL stitches 2,950
+       (2,574 core, 155 return, 109 in each receive domain, 3 falling-edge)
+       in chains of 368 and 369
+     - minor
+     - restate the counts with the run that made them
+     - scan stitching at global placement, ``make scan-flush``
+
+These cases were worked through and hold. Insertion at the slow corner is
+2.147 to 3.179 ns on rising sinks and 1.962 to 2.212 ns on the falling-edge
+dividers (``make insertion``), under the 3.4 ns trial target, with 13 root
+gates, 137 gates below them and none on a third level. After the hold
+sessions no register path misses hold at either corner (worst +0.023 ns
+slow, +0.050 ns fast). Between branches that now come from different
+subtrees the worst hold is +0.365 ns fast from the phase flop, +0.056 ns
+from the synchronizers, +0.348 ns from the repeat to the transmit registers
+and +0.166 ns back. One setup path misses by 0.008 ns at this stage, from
+the phase flop into ``cmd_queue``. Every new gate's enable meets its check
+with the gate's clock pin ahead of the launching leaves (the root gates at
+1.27 ns, the phase flop at 2.81 ns): the least setup slack is +1.109 ns
+(``u_pin_gate``), +2.327 ns for ``u_repeat_gate``, +3.291 and +3.427 ns for
+the deframer's CRC and status gates and +10.99 ns for ``u_return_gate``, and
+the least hold slack +0.131 ns at the fast corner. ``sb_repeat``,
+``nb_merge`` and the ``link_rx`` read state load on exactly the edges of
+their former ``~phase`` enables, and every stretch of ``read_enable`` low
+contains a cycle with the phase flop low, so the pass-through table is
+unchanged and the bench gives 6.94 and 8.03 cycles as before. A return-path
+reset clears every enable term of ``u_return_gate`` and the domain leaves
+reset on the 14 ungated flops; at tRCD 1 with a late synchronizer edge the
+first gated edge is the beat-0 edge, which the capture gate needs anyway.
+In shift every new gate is open through ``scan_shift``, shift hold is
++0.062 ns slow and +0.050 ns fast after its session, and the return domain's
+155 flops form one domain of the chains. In capture the loaded phase flop
+opens exactly one of the two half-rate gates. ``half_clk`` follows every core
+edge while the core reset is asserted, the last edge before the release
+included, so ``bist_mode`` loads as before. Every gate, synchronizer and
+multiplexer is a wrapper instance, with one statement per line. The bench
+passes all 12 runs, ``bist``, ``retrain``, ``return_clock`` and
+``core_reset`` included. Note that the constraints time ``repeat_clk`` as
+``core_clk``, which is pessimistic for setup and adds same-edge hold checks
+against ``half_clk``, none of which failed.
