@@ -507,8 +507,8 @@ subtrees the worst hold is +0.365 ns fast from the phase flop, +0.056 ns
 from the synchronizers, +0.348 ns from the repeat to the transmit registers
 and +0.166 ns back. One setup path misses by 0.008 ns at this stage, from
 the phase flop into ``cmd_queue``. Every new gate's enable meets its check
-with the gate's clock pin ahead of the launching leaves (the root gates at
-1.27 ns, the phase flop at 2.81 ns): the least setup slack is +1.109 ns
+although the root gates are clocked at 1.27 ns and the phase flop at
+2.81 ns. The least setup slack is +1.109 ns
 (``u_pin_gate``), +2.327 ns for ``u_repeat_gate``, +3.291 and +3.427 ns for
 the deframer's CRC and status gates and +10.99 ns for ``u_return_gate``, and
 the least hold slack +0.131 ns at the fast corner. ``sb_repeat``,
@@ -517,7 +517,7 @@ their former ``~phase`` enables, and every stretch of ``read_enable`` low
 contains a cycle with the phase flop low, so the pass-through table is
 unchanged and the bench gives 6.94 and 8.03 cycles as before. A return-path
 reset clears every enable term of ``u_return_gate`` and the domain leaves
-reset on the 14 ungated flops; at tRCD 1 with a late synchronizer edge the
+reset on the 14 ungated flops. At tRCD 1 with a late synchronizer edge the
 first gated edge is the beat-0 edge, which the capture gate needs anyway.
 In shift every new gate is open through ``scan_shift``, shift hold is
 +0.062 ns slow and +0.050 ns fast after its session, and the return domain's
