@@ -456,15 +456,16 @@ commit and, for comparison, on commit ``deb11f0`` before the change.
        northbound. The ``nb_rx_clk`` capture flops are reached at 2.40 ns
        and the earliest synchronizer at 2.39 ns, so a whole receive cycle
        is counted. Before the change the same check gave 9.10 cycles
-       (2.11 and 2.20 ns). Between placement and the first tree database
-       ``u_nb_clock_mux`` moves from (2310.7, 2033.6) to (2145.6, 1738.8) um,
-       about 460 um further from its pad, so the pad drives 0.212 pF
-       instead of 0.158 pF and the multiplexer takes 0.60 ns instead of
+       (2.11 and 2.20 ns). The tree builder, now given the multiplexer
+       outputs as its roots, moves ``u_nb_clock_mux`` from (2310.7, 2033.6)
+       to (2139.1, 1842.6) um, and legalization then to (2145.6, 1738.8) um,
+       about 460 um further from its pad. The pad then drives 0.212 pF
+       instead of 0.158 pF, and the multiplexer takes 0.60 ns instead of
        0.45 ns. At the worst start phase northbound would come to about
        10.9 cycles
      - serious
-     - keep the receive clock multiplexers beside their pads through the
-       tree stage, and judge the receive-sampling target by the early
+     - fix the receive clock multiplexers beside their pads before the
+       tree builder runs, and judge the receive-sampling target by the early
        arrival at the synchronizers against the late arrival at the capture
        flops, as the check does
      - ``make check-pass-latency`` on the tree database and on the final
