@@ -17,6 +17,7 @@ all: place
 -include flow/scan_ir/scan_ir.mk
 -include flow/power/ir.mk
 -include flow/views.mk
+-include tests/idle_clocks/idle_clocks.mk
 
 # sign-off groups that need only the sources
 signoff-function:
