@@ -23,8 +23,8 @@ all: place
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
-# continuous integration: function checks, then the flow through placement
-ci: signoff-function place signoff-early
+# continuous integration: function checks and the idle clock check, then the flow through placement
+ci: signoff-function check-idle-clocks place signoff-early
 
 test: ci
 

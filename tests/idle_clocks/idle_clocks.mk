@@ -32,6 +32,6 @@ check-idle-clocks-mutant:
 	@if tests/idle_clocks/idle_clocks.sh $(IDLE_BUILD)/mutant $(TB_PERIOD_NS); then \
 		echo "idle clocks: FAIL the check passed on the mutant"; exit 1; \
 	fi
-	@grep -q "FAIL" $(IDLE_BUILD)/mutant/idle_window.log \
-		|| (echo "idle clocks: FAIL the mutant run failed without a FAIL line"; exit 1)
+	@grep -q "^idle clocks: FAIL running at idle:.* return_gated_clk" $(IDLE_BUILD)/mutant/idle_window.log \
+		|| (echo "idle clocks: FAIL the mutant run did not fail on return_gated_clk"; exit 1)
 	@echo "idle clocks: mutant caught, the check fails on it as required"

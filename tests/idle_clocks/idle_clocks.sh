@@ -4,6 +4,7 @@ set -u
 build=$1
 period=$2
 bench=$build/obj/amb_tb
+rm -f $build/idle.log $build/idle_window.log
 
 # Run the idle entry once to find its idle window
 echo "idle clocks: idle run, finding the window"
