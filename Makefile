@@ -17,13 +17,14 @@ all: place
 -include flow/scan_ir/scan_ir.mk
 -include flow/power/ir.mk
 -include flow/views.mk
+-include tests/idle_clocks/idle_clocks.mk
 
 # sign-off groups that need only the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
-# continuous integration: function checks, then the flow through placement
-ci: signoff-function place signoff-early
+# continuous integration: function checks and the idle clock check, then the flow through placement
+ci: signoff-function check-idle-clocks place signoff-early
 
 test: ci
 
