@@ -76,6 +76,12 @@ set forwarded_outputs [get_ports {sb_tx_data* nb_tx_data* dram_cke dram_cs_n* dr
 set_false_path -setup -from [get_ports dram_dq*]
 set_false_path -setup -to $forwarded_outputs
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+
+# Buffer the weak drivers that repair leaves on failing setup paths. A
+# sg13g2_a21oi_1 drove 0.16 pF of wire to a cmd_queue flop with a 2.1 ns edge
+# and missed by 0.92 ns here, which only the last ECO would have mended.
+source flow/eco_route.tcl
+puts "Weak drivers on failing setup paths buffered: [eco_mend_setup 0.8 grtmend]"
 unset_path_exceptions -setup -from [get_ports dram_dq*]
 unset_path_exceptions -setup -to $forwarded_outputs
 
