@@ -1609,6 +1609,25 @@ same sinks, 0.455 mW less, which gives about 3.07 mW, idle 30.8% and
 quarter load 52.9%. Every change is judged by idle power in mW and by both ratios,
 on a trial tree of the placed design before routing.
 
+The trial tree of the structure (runs/power_recovery_trial.rst, placement
+parasitics) drew 2.423, 3.814 and 6.926 mW, idle 35.0% and quarter load
+55.1%, against 4.182, 6.040 and 10.030 mW for the tree stage of run
+``release_4_repeat``. The hand-built trees came out far smaller than the
+floor assumed (20 trunk cells and 87 cells for both half-rate trees, against
+111 and 178), but they shrank the trees of the access gates too, so full
+load fell by 3.10 mW while idle fell by 1.76 mW. The access power fell to
+4.50 mW and the idle limit with it, to 0.19 / 0.81 x 4.50 = 1.06 mW.
+
+The floor is therefore set by the rows that keep their rate whatever the
+tree, against an access power that a smaller tree also lowers. On the trial
+tree the receive units draw 0.52 mW at idle, the repeat, merge and transmit
+units 0.33 mW, the receive and return trees 0.22 mW and the scheduler's
+refresh ticks 0.23 mW, 1.30 mW in all, which is more than the 1.06 mW limit
+before any core tree, root gate or synchronizer runs. The receive units set
+the floor: they capture 14 lanes at 68.75 MHz, deskew them and fill the
+FIFOs whether or not a frame carries work, so no gating of the core can
+remove them.
+
 Protocol models
 ---------------
 

@@ -21,3 +21,5 @@ eco_test,42e40d6 (ECO scripts on the routed database of release_2),eco,-0.306,-0
 release_3,27f2d39,signoff,-4.260,-31.36,-0.129,0,0,1991282,20694
 release_4,06ad9ae (sign-off record at 646f7e6),signoff,-4.239,-31.44,0.024,0,0,1991282,20061
 release_4_repeat,c6fb715,signoff,-4.239,-31.44,0.024,0,0,1991282,20061
+trial_recovery,60f1921 (tree stage),cts,-2.682,-65.244,-1.265,,,1991282,
+release_5,659c14c,global route gate,-0.922,-67.476,-0.902,0,,1991282,
