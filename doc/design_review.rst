@@ -497,7 +497,7 @@ commit and, for comparison, on commit ``deb11f0`` before the change.
        (2,574 core, 155 return, 109 in each receive domain, 3 falling-edge)
        in chains of 368 and 369
      - minor
-     - restate the counts with the run that made them
+     - the counts are restated from the stitching of run ``release_6``
      - scan stitching at global placement, ``make scan-flush``
 
 These cases were worked through and hold. Insertion at the slow corner is

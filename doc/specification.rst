@@ -941,9 +941,9 @@ launching flop's clock) is placed wherever a chain passes from one
 rising-edge domain to another, and each synchronizer's second stage directly
 follows its first.
 
-The design has 2,965 scan flops in chains of 370 (chains 1, 3 and 6) and 371
-flops, nine lockup latches (two in chain 0, one in each other chain) and 51
-replaced register-bank gates. The scan flush (``make scan-flush``) simulates
+The design has 2,950 scan flops in chains of 368 (chains 2 and 6) and 369
+flops, nine lockup latches (two in chain 0, one in each other chain) and 48
+replaced register-bank gates (run ``release_6``). The scan flush (``make scan-flush``) simulates
 the gate netlist with ``test_mode``, ``scan_en`` and ``rst_n`` high and
 shifts a pseudo-random pattern through all eight chains at 50 ns for 758
 cycles. It checks every scan-out bit once the chain is full, and every flop's
@@ -1627,6 +1627,13 @@ before any core tree, root gate or synchronizer runs. The receive units set
 the floor: they capture 14 lanes at 68.75 MHz, deskew them and fill the
 FIFOs whether or not a frame carries work, so no gating of the core can
 remove them.
+
+On the routed and extracted database of run ``release_6`` (its bist ECO,
+runs/final_6.rst) the structure drew 3.232, 4.949 and 8.748 mW, idle 36.9%
+and quarter load 56.6%, against 42.7% and 61.0% for release 1.0.1. The
+idle limit is then 1.29 mW, and the same rows draw 1.48 mW: the receive
+units 0.53 mW, the receive and return trees 0.37 mW, the repeat, merge and
+transmit units 0.33 mW and the refresh ticks 0.25 mW.
 
 Protocol models
 ---------------

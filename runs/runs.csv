@@ -23,3 +23,4 @@ release_4,06ad9ae (sign-off record at 646f7e6),signoff,-4.239,-31.44,0.024,0,0,1
 release_4_repeat,c6fb715,signoff,-4.239,-31.44,0.024,0,0,1991282,20061
 trial_recovery,60f1921 (tree stage),cts,-2.682,-65.244,-1.265,,,1991282,
 release_5,659c14c,global route gate,-0.922,-67.476,-0.902,0,,1991282,
+release_6,60f1921,eco (stopped in the half_clk hold stage; GRT-0116),-2.139,-54.362,0.051,,0,1991282,

@@ -1,0 +1,135 @@
+Fifth full pass: the power-recovery structure, first run
+========================================================
+
+This pass takes the RTL of the power-recovery change (``repeat_clk`` beside
+``half_clk``, the folded frame check, the return clock gate) and the
+hand-built core clock tree from a clean checkout towards GDS and sign-off,
+in one ``make signoff SIGNOFF_ARGS=--record THREADS=8 CPUS=0-7``. Two runs
+name the figures below:
+
+- ``release_5``: a clean clone of commit 659c14c. It stopped at the
+  global-route timing gate (runs/power_recovery_trial.rst, Global route).
+- ``release_6``: a clean clone of commit 60f1921, the same design with weak
+  drivers buffered at global route. It stopped in the fourth hold stage of
+  the ECOs. The clone was not edited while it ran.
+
+Results up to the ECO stages
+----------------------------
+
+Synthesis gave 12,822 cells without buffers and 13,556 with them (12,772
+and 13,577 in run ``release_4``), and the floorplan 52.8% utilization.
+
+.. code-block:: text
+
+   tree: 13 root gates, 137 gates below them, 0 on a third level;
+         hold repair 403 delay cells
+   global route: 3 weak drivers buffered, overflow 0,
+         setup -0.079 ns (dram_dq and ports aside; -0.922 ns in release_5)
+   detailed route: 0 violations
+
+ECO stages, each figure from the extraction of the stage's own result at
+maximum RC (slow) and minimum RC (fast), with the stage's exceptions in
+place:
+
+==============================  =======  =================  =====================  ===============
+stage                           round    setup slow (ns)    hold slow (ns)         hold fast (ns)
+==============================  =======  =================  =====================  ===============
+functional ECO, before                   -2.290 (dram_dq)   -0.873                 -3.046
+functional ECO                  1        -0.472             -0.125                 -0.047
+second functional ECO, before            -2.202 (dram_dq)   -0.829                 -3.193
+second functional ECO           1        -0.814             -0.151                 -0.044
+second functional ECO           2        +0.063             +0.096                 +0.041
+second functional ECO           3        +0.084             +0.095                 +0.049
+shift, slow corner alone        1, 2, 3  (6.116)            -0.118, -0.172, +0.002
+shift, fast corner alone        1, 2     (11.206)                                  +0.044, +0.050
+bist, both corners              1        -2.139 (dram_dq)   +0.092                 +0.051
+==============================  =======  =================  =====================  ===============
+
+From the second functional ECO on, every register path met setup and hold
+at the end of each stage.
+The next stage, hold on the ``half_clk`` paths of ``func`` at the fast
+corner, found 27 endpoints at up to -0.088 ns, put in 11 hold buffers, and
+then stopped the run, because the incremental global route of the 38 nets
+that it had changed ended with congestion::
+
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    ECO func_fast_1: 19 new or resized cells
+    ECO func_fast_1: 38 nets to route again
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: eco_hold.tcl, 48 GRT-0116
+
+The same stage had warned that it could not restore the routing of one net
+from its guides (GRT-0304 on ``u_dram_sched/state[1]``). The repair itself
+took 20 minutes, against about one in run ``release_4``. The GDS,
+``signoff run`` and the project's checks were not reached, so ``make
+signoff`` ended with status 2 after 2 h 25 min.
+
+Pass-through
+------------
+
+``make check-pass-latency`` was run by hand on copies of the stage
+databases, with the bench figures of the same RTL:
+
+==========================  ==========================  ==========================  ===========
+database                    receive clock at capture    core clock at samplers      northbound
+==========================  ==========================  ==========================  ===========
+tree (trial)                2.38 ns                     2.41 ns                     9.09 cycles
+routed                      2.30 ns                     2.24 ns                     10.01 cycles
+second functional ECO       2.79 ns                     2.04 ns                     10.02 cycles
+==========================  ==========================  ==========================  ===========
+
+Two effects add up. Routing brought the core clock at the samplers 0.17 ns
+earlier and the northbound receive clock 0.08 ns, so the samplers, which
+the tree stage aims by their late arrival on placement parasitics, came
+0.06 ns before the capture flops. The second functional ECO then put 28
+clock repeaters on leaves whose buffer stood far from its loads, as the
+hand-built tree's clusters of up to 300 um often do, and the northbound
+receive clock reached its capture flops 0.49 ns later. Southbound stays at
+7.89 to 7.91 cycles.
+
+The fix is a scripted ECO on the routed database that measures both clocks
+as the check does, at the slow corner on extracted parasitics, and delays
+the early samplers by 0.15 ns past the capture clock, after the second
+functional ECO and before the hold stages. A first version was tried on a
+copy of the second functional ECO's database. Its measurement, run in the
+ECO session and in a session of its own, stopped OpenSTA on an internal
+assertion in the path-end property query (``sta::Properties::getProperty``),
+which the same query in ``make check-pass-latency`` does not hit; it was not
+committed. The clock repeaters of the second functional ECO must also leave
+the receive trees alone.
+
+Not run
+-------
+
+The GDS, ``signoff run``, gate-level runs, scan flush, the four-state run,
+insertion on the final database, IR drop and the power budget on the final
+netlist were not reached in this run. The power figures of the structure on
+a routed and extracted database are those of ``make power-budget`` on the
+bist ECO's database (Power, below).
+
+Power
+-----
+
+``make power-budget`` on the bist ECO's database of run ``release_6``, with
+the nominal parasitics that its extraction wrote, at the typical corner on
+the activity of the three testbench runs. The database lacks the last two
+hold stages and the read ECO.
+
+==================================  ==========================  ==========================
+figure                              ``release_4``, final        ``release_6``, bist ECO
+==================================  ==========================  ==========================
+idle, quarter load, full load, mW   5.126, 7.323, 12.013        3.232, 4.949, 8.748
+idle over full load                 42.7%                       36.9%
+quarter load over full load         61.0%                       56.6%
+access increment                    0.319                       0.311
+idle limit, 0.19 / 0.81 of access   1.61 mW                     1.29 mW
+==================================  ==========================  ==========================
+
+Idle fell by 1.89 mW and full load by 3.27 mW. The rows that keep their
+rate draw 1.48 mW at idle, over the 1.29 mW limit before any core clock
+tree, root gate or synchronizer runs: the receive units (``u_sb_rx`` and
+``u_nb_rx``, 0.53 mW), the receive and return clock trees (0.37 mW), the
+repeat, merge and transmit units (0.33 mW) and the scheduler's refresh
+ticks (0.25 mW). The structure therefore cannot reach 19% (*Fling-AMB
+specification*, Power). ``make power-breakdown`` on the same database puts
+1,119 delay cells in the design, 91 of them in the clock tree.

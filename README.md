@@ -17,37 +17,43 @@ cells are pale grey.
 
 ## Status
 
-The design is not signed off. Run `release_4` took a clean checkout of the
-frozen RTL through synthesis, scan, clock tree, routing, the timing ECOs on
-the routed database, the GDS with seal ring and fill, `signoff run` on every
-group in `func`, `shift` and `bist` at the slow, typical and fast corners,
-and the project's own checks, in one `make signoff SIGNOFF_ARGS=--record
-THREADS=8 CPUS=0-7` on a clean clone of commit 06ad9ae with no edit while it
-ran (runs/final_5.rst). The sign-off record at commit 646f7e6, on the same
-layout, gives SIGNOFF OPEN: 26 groups pass, and slack and electrical are
-open with every failing item in `signoff/pending`. Every register path
-meets setup and hold in every mode at every corner. What stays open in
-sign-off is the read direction of `dram_dq`, which only the tool's port
-model fails (`tool:` rows, with the read path timed with the SDRAM's own
-edge standing in), and the `dram_dq` pad load of review finding P4. Of the
-project's own checks only the power ratios miss. The design is one flat
-level, so its sign-off timing is the flat timing.
+The design is not signed off. The latest release is 1.0.1 (*Releases*,
+below), whose run `release_4_repeat` gives SIGNOFF OPEN with only the
+`dram_dq` read-setup `tool:` rows, the `dram_dq` pad load (review finding
+P4) and the power ratios open. The first table below gives that release.
 
-The run's own sign-off step said SIGNOFF FAIL, only because the pending
-list of 06ad9ae still held a row (hold in shift at the slow corner) under
-which nothing failed any more; commit 646f7e6 removed it. Between the two
-commits only the bench's SRAM model, the sign-off configuration's macro
-model and the pending list changed, none of which a flow stage reads. Run
-`release_4_repeat`, the same `make signoff` on a clean clone of commit
-c6fb715, built databases identical to those of `release_4` (the routed and
-final databases byte for byte, the GDS equal in content), and its own
-sign-off step gave SIGNOFF OPEN with the same recorded figures.
+Main holds the power-recovery change of the clock structure since then
+(*Fling-AMB specification*, Floorplan and clocking, and Power). The
+repeat, merge and frame-check registers and the scheduler's tick group run
+on `repeat_clk`, a half-rate root gate beside `u_half_gate`; the deframer
+folds each UI into its CRC and loads no register for an idle frame; the
+`dram_rclk` domain is gated at its root while no read is expected; and the
+tree stage builds the core clock tree by hand with every root gate beside
+the root buffer, so that at idle the full-rate tree ends there. Each part
+of the RTL change left the chip's pins cycle-identical in every bench run
+against the RTL before it, and the whole passes every run with the same
+figures. On a routed
+and extracted database the change lowers idle from 5.13 to 3.23 mW and
+full load from 12.01 to 8.75 mW, so the ratios move from 42.7% and 61.0%
+to 36.9% and 56.6% (second table). The floor of the structure is
+set by the receive units, which keep their rate whatever the tree: they
+and the other rows that keep their rate draw more than the idle limit of
+the smaller access power (*Fling-AMB specification*, Power).
 
-Since run `release_3`, the tree stage aims the flops that sample the
-receive domains 0.35 ns later, which closed the northbound pass-through,
-and the ECO scripts ran as committed from the start, which closed hold in
-shift at the slow corner and halved the hold delay cells. The RTL did not
-change.
+The change is not released. Its first full run, `release_6` (one `make
+signoff` on a clean clone of 60f1921, runs/final_6.rst), routed with no
+violation and met setup and hold on every register path through the bist
+ECO stage, but northbound pass-through with pad and clock delays came to
+10.02 cycles on the ECO database, over the 10 cycles that release 1.0.1
+meets. The samplers of the northbound receive domain are clocked 0.06 ns
+before its capture flops after routing, and the second functional ECO's
+clock repeaters delayed the receive clock by 0.49 ns more. The run then
+ended in the hold stage of `half_clk` at the fast corner, whose incremental
+global route ended with congestion (GRT-0116) after 11 hold buffers, before
+the GDS and sign-off.
+
+Release 1.0.1, runs `release_4` and `release_4_repeat`, which built identical
+databases (runs/final_5.rst):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -78,6 +84,24 @@ change.
 | DRC | clean | 0 markers | `release_4`, 646f7e6 |
 | LVS | clean | pass | `release_4`, 646f7e6 |
 | antennas | none | none | `release_4`, 646f7e6 |
+
+Main, the power-recovery change (runs/final_6.rst and
+runs/power_recovery_trial.rst):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| full-load throughput (`read_return_cycles`) | 24 core cycles | 24 | `make bench`, 60f1921 |
+| pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03, as before | `make bench`, 60f1921 |
+| pass-through with pad and clock delays from timing | 10 core cycles | northbound 10.02 on the second functional ECO's database, 10.01 routed, 9.09 at the tree stage (open); southbound 7.91 | `make check-pass-latency` by hand, `release_6`, 60f1921 |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.2% lines, 98.6% branches; 28 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, 60f1921 (RTL of d6ec222) |
+| clocks that must stop at idle | no edge in the idle window | none runs; the scheduler gate 390 edges for 270 refresh ticks and 8 refreshes | `make check-idle-clocks`, 60f1921 |
+| cells | 13,500 planned, at most 27,000 | 12,822 without buffers, 13,556 with | `release_6`, 60f1921 |
+| utilization of the core region | 53% | 52.8% at floorplan | `release_6`, 60f1921 |
+| core clock insertion, slow corner, trial tree | 3.4 ns (3.5 ns after routing) | 2.31 to 3.33 ns rising sinks, 2.11 to 2.31 ns falling sinks; 13 root gates, none on a third level | `make insertion`, `trial_recovery`, 60f1921 |
+| setup and hold of every register path | 0 | met at the end of every ECO stage that ran (second functional ECO +0.084 ns setup, +0.095 and +0.049 ns hold; bist +0.092 and +0.051 ns hold) | `release_6`, 60f1921 |
+| idle core power over full load | 20% (19% budgeted) | 36.9%: 3.23 mW against 8.75 mW (open) | `make power-budget` on the bist ECO's database with its extracted parasitics, `release_6`, 60f1921 |
+| quarter load power over full load | 45% | 56.6%: 4.95 mW; access increment 0.311 (open) | same |
+| GDS, DRC, LVS, antennas, IR drop, gate-level runs, scan flush, sign-off | as for release 1.0.1 | not reached: the run stopped in the fourth hold stage of the ECOs (GRT-0116) | `release_6` |
 
 ### Closed
 
@@ -118,6 +142,32 @@ change.
   one macro address at the same clock edge, which the write-data buffer row
   of *Fling-AMB interface*, Shared resources, rules out. With the mutant
   applied it stops 10 of the 12 runs.
+- The Liberty views are written without the board's driver: each corner's
+  view takes the driver's edge at that corner as the input transition, so
+  the arcs from input clocks no longer carry the driver's delay (0.127 to
+  0.145 ns less at the slow corner). The INF arc of the earlier trial came
+  from the forwarded clocks: a clock generated on an output port becomes an
+  arc from the port to itself, and the timing model fills the transition
+  that the port never makes on an edge with an unset value (INF, or -17.88 ns
+  on `dram_clk` in the release 1.0.1 views). The views now model the
+  forwarded clocks as outputs on the falling edge of `core_clk`, and the
+  views check fails on an arc from a port that is not an input and on any
+  value that is not finite (runs/views.rst).
+- The layout picture shows the core's cells by unit with the macros and the
+  pad ring (flow/layout_image.py), drawn from the final database.
+- The power-recovery structure on a trial tree: idle 2.423 mW against
+  4.182 mW at the tree stage of release 1.0.1, insertion within 3.4 ns, no
+  sink below more than two gates (runs/power_recovery_trial.rst), and the
+  global-route gate met after weak drivers on failing paths are buffered
+  there (-0.079 ns, -0.922 ns in run `release_5`).
+- The return clock gate's enable held at 1 (sign-off's mutant survivor 15)
+  changes no output, so no bench run can catch it. `make check-idle-clocks`
+  counts the edges of every gated clock that must stop at idle and fails on
+  that mutant (runs/idle_clocks.rst). Sign-off still counts it as a
+  survivor.
+- The design review's findings Q1 to Q5 of the power-recovery change and
+  S1 to S4 of its implementation are in doc/design_review.rst, each with the
+  run or test that covers it.
 - Continuous integration (`.ci/run`) passes on a clean clone.
 
 ### Open
@@ -126,18 +176,32 @@ change.
   which the kit's bidirectional pads are characterized (review finding P4),
   and load the board's driver model with the same.
 - The read-data setup under the tool's port model (`tool:` rows, above).
-- The power ratios: idle 42.7% and quarter load 61.0% of full load (5.13,
-  7.32 and 12.01 mW on the final netlist with extracted parasitics, typical
-  corner) against 20% and 45%. The access increment, 0.319 of the
-  workload's access power, meets its budget of 0.32. Three attempts are
-  behind these figures: unit gating; the branch gates moved to the root of
-  the tree, which a trial tree showed to save nothing
-  (runs/power_tree_trial.rst); and the refresh timers on a gate of their
-  own, which a trial tree showed to lower idle by 0.22 mW and full load by
-  1.07 mW, so that both ratios rose (runs/power_refresh_gate_trial.rst).
-  The always-on set alone is 27.4% of full load (`make power-breakdown`):
-  the ungated trunk, the receive and return trees, the always-on gates'
-  trees and the flops that run at idle.
+- The power ratios. Release 1.0.1 draws idle 42.7% and quarter load 61.0%
+  of full load (5.13, 7.32 and 12.01 mW, final netlist), main 36.9% and
+  56.6% (3.23, 4.95 and 8.75 mW on a routed and extracted
+  database of run `release_6`), against 20% and 45%. Four attempts are
+  behind these figures: unit gating; the branch gates at the root of the
+  tree (runs/power_tree_trial.rst); the refresh timers on a gate of their
+  own (runs/power_refresh_gate_trial.rst); and the power-recovery structure
+  (runs/power_recovery_trial.rst). The floor is set by the receive units,
+  which keep their rate: with the rows that keep their rate they draw more
+  than the idle limit that the smaller access power of the new tree allows
+  (*Fling-AMB specification*, Power).
+- Northbound pass-through on main: 10.02 cycles on the database of the
+  second functional ECO of run `release_6` (runs/final_6.rst, Pass-through).
+  The tree stage aims the receive samplers by their late arrival on
+  placement parasitics, and routing and the ECO's clock repeaters on the
+  receive tree moved the two clocks apart. The fix planned is a scripted ECO
+  stage that measures both clocks as the pass-through check does and delays
+  the early samplers; a first version stopped OpenSTA on an internal
+  assertion and was not committed.
+- Run `release_6` did not reach the GDS or sign-off: the incremental
+  global route of its hold stage for `half_clk` at the fast corner ended
+  with congestion (GRT-0116) after 11 hold buffers on 38 nets. Release 1.1
+  waits for one clean `make signoff` of main with pass-through met.
+- The tree stage adds delay cells on branches that run at idle (design
+  review finding S3), and the floorplan guide that would place the
+  always-on logic along the link band was not tried.
 - The review finding R1 (the beat-0 capture margin at tRCD 1 is counted,
   not run, because the SDRAM model rejects tRCD 1 at this clock).
 - Mutant survivor 6 (the northbound retrain hold loaded with 3 instead of
@@ -151,12 +215,6 @@ change.
   tool's proof left it undecided.
 - The setup margin of the worst register path at the slow corner is
   0.0095 ns.
-- The Liberty views are written with the board's `sg13g2_buf_8` driving
-  each input, so every arc from an input clock carries the driver's delay
-  (0.16 to 0.18 ns at the slow corner); a reader that adds its own driver
-  counts it twice. A trial without the driving cell gave an arc with INF
-  delays on the falling edge of `dram_clk`, so the views were left as
-  they are.
 - `make signoff` ends with status 1 while any project check misses: in run
   `release_4` the power budget, and the sign-off step's stale pending row
   (Status, above).
