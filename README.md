@@ -238,7 +238,9 @@ the GDS with seal ring and fill, the views of `make views`, the pin list
 release is signed off. `signoff run --release` was not run, because nothing
 may be open for it, and every miss of a release stands with its figure and
 cause in `signoff/pending` at its commit. Those of 1.0.1 are listed under
-*Open* above.
+*Open* above. The power-recovery change on main is not a release: its run
+`release_6` did not reach sign-off (*Status*), and release 1.1 waits for a
+clean `make signoff` of main with every item of 1.0.1 still met.
 
 ## Layout of the repository
 
