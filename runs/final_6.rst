@@ -87,16 +87,26 @@ hand-built tree's clusters of up to 300 um often do, and the northbound
 receive clock reached its capture flops 0.49 ns later. Southbound stays at
 7.89 to 7.91 cycles.
 
-The fix is a scripted ECO on the routed database that measures both clocks
-as the check does, at the slow corner on extracted parasitics, and delays
-the early samplers by 0.15 ns past the capture clock, after the second
-functional ECO and before the hold stages. A first version was tried on a
-copy of the second functional ECO's database. Its measurement, run in the
-ECO session and in a session of its own, stopped OpenSTA on an internal
-assertion in the path-end property query (``sta::Properties::getProperty``),
-which the same query in ``make check-pass-latency`` does not hit; it was not
-committed. The clock repeaters of the second functional ECO must also leave
-the receive trees alone.
+The fix planned is a scripted ECO on the routed database that measures
+both clocks as the check does, at the slow corner on extracted parasitics,
+and delays the early samplers to 0.15 ns past the capture clock, after the
+second functional ECO and before the hold stages. A version was tried on a
+copy of the second functional ECO's database and not committed. Its first
+form read arrivals while it still iterated the path ends of a query, which
+stopped OpenSTA on an internal assertion (``sta::Properties::getProperty``);
+with the flop names taken first it ran. It found 29 northbound samplers
+early on 10 clock nets and put 35 delay cells ahead of them, and setup was
+met after it (+0.098 ns), but the check on its result still gave::
+
+    nb: receive data pad 0.81 ns (not added), receive clock at capture 2.79 ns, core clock at synchronizers 2.26 ns, forwarded clock pad 3.59 ns
+    nb: testbench 8.03 cycles + output 7.17 ns + receive 7.27 ns = 10.02 cycles, limit 10.0
+
+The earliest sampler moved from 2.04 to 2.26 ns only, so either samplers
+outside those nets set the figure or the chains delay less than the 0.25 ns
+a cell that the stage counts. The 0.49 ns that the clock repeaters of the
+second functional ECO add to the northbound receive tree is the larger part
+and should be removed at its cause, by leaving the receive trees out of that
+step.
 
 Not run
 -------

@@ -191,10 +191,12 @@ runs/power_recovery_trial.rst):
   second functional ECO of run `release_6` (runs/final_6.rst, Pass-through).
   The tree stage aims the receive samplers by their late arrival on
   placement parasitics, and routing and the ECO's clock repeaters on the
-  receive tree moved the two clocks apart. The fix planned is a scripted ECO
-  stage that measures both clocks as the pass-through check does and delays
-  the early samplers; a first version stopped OpenSTA on an internal
-  assertion and was not committed.
+  receive tree moved the two clocks apart. A scripted ECO stage that
+  measures both clocks as the pass-through check does and delays the early
+  samplers was tried on a copy of that database: it moved the earliest
+  sampler from 2.04 to 2.26 ns against the capture clock at 2.79 ns, so it
+  was not committed. The repeaters on the receive tree are the larger part
+  of the gap.
 - Run `release_6` did not reach the GDS or sign-off: the incremental
   global route of its hold stage for `half_clk` at the fast corner ended
   with congestion (GRT-0116) after 11 hold buffers on 38 nets. Release 1.1
