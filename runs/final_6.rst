@@ -31,19 +31,19 @@ ECO stages, each figure from the extraction of the stage's own result at
 maximum RC (slow) and minimum RC (fast), with the stage's exceptions in
 place:
 
-==============================  =======  =================  =====================  ===============
-stage                           round    setup slow (ns)    hold slow (ns)         hold fast (ns)
-==============================  =======  =================  =====================  ===============
-functional ECO, before                   -2.290 (dram_dq)   -0.873                 -3.046
-functional ECO                  1        -0.472             -0.125                 -0.047
-second functional ECO, before            -2.202 (dram_dq)   -0.829                 -3.193
-second functional ECO           1        -0.814             -0.151                 -0.044
-second functional ECO           2        +0.063             +0.096                 +0.041
-second functional ECO           3        +0.084             +0.095                 +0.049
+==============================  =======  =================  =======================  ===============
+stage                           round    setup slow (ns)    hold slow (ns)           hold fast (ns)
+==============================  =======  =================  =======================  ===============
+functional ECO, before                   -2.290 (dram_dq)   -0.873                   -3.046
+functional ECO                  1        -0.472             -0.125                   -0.047
+second functional ECO, before            -2.202 (dram_dq)   -0.829                   -3.193
+second functional ECO           1        -0.814             -0.151                   -0.044
+second functional ECO           2        +0.063             +0.096                   +0.041
+second functional ECO           3        +0.084             +0.095                   +0.049
 shift, slow corner alone        1, 2, 3  (6.116)            -0.118, -0.172, +0.002
-shift, fast corner alone        1, 2     (11.206)                                  +0.044, +0.050
-bist, both corners              1        -2.139 (dram_dq)   +0.092                 +0.051
-==============================  =======  =================  =====================  ===============
+shift, fast corner alone        1, 2     (11.206)                                    +0.044, +0.050
+bist, both corners              1        -2.139 (dram_dq)   +0.092                   +0.051
+==============================  =======  =================  =======================  ===============
 
 From the second functional ECO on, every register path met setup and hold
 at the end of each stage.
