@@ -98,7 +98,7 @@ runs/power_recovery_trial.rst):
 | cells | 13,500 planned, at most 27,000 | 12,822 without buffers, 13,556 with | `release_6`, 60f1921 |
 | utilization of the core region | 53% | 52.8% at floorplan | `release_6`, 60f1921 |
 | core clock insertion, slow corner, trial tree | 3.4 ns (3.5 ns after routing) | 2.31 to 3.33 ns rising sinks, 2.11 to 2.31 ns falling sinks; 13 root gates, none on a third level | `make insertion`, `trial_recovery`, 60f1921 |
-| setup and hold of every register path | 0 | met at the end of every ECO stage that ran (second functional ECO +0.084 ns setup, +0.095 and +0.049 ns hold; bist +0.092 and +0.051 ns hold) | `release_6`, 60f1921 |
+| setup and hold of every register path | 0 | met at the end of every ECO stage from the second functional ECO to the bist stage (second functional ECO +0.084 ns setup, +0.095 and +0.049 ns hold; bist +0.092 and +0.051 ns hold) | `release_6`, 60f1921 |
 | idle core power over full load | 20% (19% budgeted) | 36.9%: 3.23 mW against 8.75 mW (open) | `make power-budget` on the bist ECO's database with its extracted parasitics, `release_6`, 60f1921 |
 | quarter load power over full load | 45% | 56.6%: 4.95 mW; access increment 0.311 (open) | same |
 | GDS, DRC, LVS, antennas, IR drop, gate-level runs, scan flush, sign-off | as for release 1.0.1 | not reached: the run stopped in the fourth hold stage of the ECOs (GRT-0116) | `release_6` |
