@@ -75,17 +75,22 @@ database                    receive clock at capture    core clock at samplers  
 ==========================  ==========================  ==========================  ===========
 tree (trial)                2.38 ns                     2.41 ns                     9.09 cycles
 routed                      2.30 ns                     2.24 ns                     10.01 cycles
+first functional ECO        2.75 ns                     1.90 ns                     10.00 cycles
 second functional ECO       2.79 ns                     2.04 ns                     10.02 cycles
 ==========================  ==========================  ==========================  ===========
 
 Two effects add up. Routing brought the core clock at the samplers 0.17 ns
 earlier and the northbound receive clock 0.08 ns, so the samplers, which
 the tree stage aims by their late arrival on placement parasitics, came
-0.06 ns before the capture flops. The second functional ECO then put 28
-clock repeaters on leaves whose buffer stood far from its loads, as the
-hand-built tree's clusters of up to 300 um often do, and the northbound
-receive clock reached its capture flops 0.49 ns later. Southbound stays at
-7.89 to 7.91 cycles.
+0.06 ns before the capture flops. The first functional ECO (flow/eco.tcl)
+then took the northbound receive clock at its capture flops from 2.30 to
+2.75 ns and the samplers from 2.24 to 1.90 ns. Its clock steps (slew,
+clock loads and the skew of the port registers, whose limit binds the
+capture flops of ``nb_rx_data``) are the likely cause, which was not
+confirmed. The second functional ECO's clock repeaters are not: with the
+receive trees left out of that step, on a copy of the first ECO's
+database, its first round still gave 2.75 ns at the capture flops and
+10.02 cycles. Southbound stays at 7.86 to 7.91 cycles.
 
 The fix planned is a scripted ECO on the routed database that measures
 both clocks as the check does, at the slow corner on extracted parasitics,
@@ -103,10 +108,10 @@ met after it (+0.098 ns), but the check on its result still gave::
 
 The earliest sampler moved from 2.04 to 2.26 ns only, so either samplers
 outside those nets set the figure or the chains delay less than the 0.25 ns
-a cell that the stage counts. The 0.49 ns that the clock repeaters of the
-second functional ECO add to the northbound receive tree is the larger part
-and should be removed at its cause, by leaving the receive trees out of that
-step.
+a cell that the stage counts. The samplers must therefore come later at the
+tree stage, with margin for the 0.45 ns that the first functional ECO adds
+to the northbound capture clock, or that ECO must leave the receive clock
+alone.
 
 Not run
 -------

@@ -46,8 +46,8 @@ violation and met setup and hold on every register path through the bist
 ECO stage, but northbound pass-through with pad and clock delays came to
 10.02 cycles on the ECO database, over the 10 cycles that release 1.0.1
 meets. The samplers of the northbound receive domain are clocked 0.06 ns
-before its capture flops after routing, and the second functional ECO's
-clock repeaters delayed the receive clock by 0.49 ns more. The run then
+before its capture flops after routing, and the first functional ECO
+delayed the receive clock at the capture flops by 0.45 ns more. The run then
 ended in the hold stage of `half_clk` at the fast corner, whose incremental
 global route ended with congestion (GRT-0116) after 11 hold buffers, before
 the GDS and sign-off.
@@ -190,13 +190,12 @@ runs/power_recovery_trial.rst):
 - Northbound pass-through on main: 10.02 cycles on the database of the
   second functional ECO of run `release_6` (runs/final_6.rst, Pass-through).
   The tree stage aims the receive samplers by their late arrival on
-  placement parasitics, and routing and the ECO's clock repeaters on the
-  receive tree moved the two clocks apart. A scripted ECO stage that
-  measures both clocks as the pass-through check does and delays the early
-  samplers was tried on a copy of that database: it moved the earliest
-  sampler from 2.04 to 2.26 ns against the capture clock at 2.79 ns, so it
-  was not committed. The repeaters on the receive tree are the larger part
-  of the gap.
+  placement parasitics, routing moved them 0.06 ns ahead of the capture
+  clock, and the first functional ECO delayed that clock by 0.45 ns more.
+  Two ECO fixes were tried on copies of the databases and not committed: a
+  stage that delays the early samplers moved the earliest from 2.04 to
+  2.26 ns only, and leaving the receive trees out of the second ECO's clock
+  repeaters changed the capture clock by 0.04 ns.
 - Run `release_6` did not reach the GDS or sign-off: the incremental
   global route of its hold stage for `half_clk` at the fast corner ended
   with congestion (GRT-0116) after 11 hold buffers on 38 nets. Release 1.1
