@@ -42,8 +42,8 @@ the smaller access power (*Fling-AMB specification*, Power).
 
 The change is not released. Its first full run, `release_6` (one `make
 signoff` on a clean clone of 60f1921, runs/final_6.rst), routed with no
-violation and met setup and hold on every register path through the bist
-ECO stage, but northbound pass-through with pad and clock delays came to
+violation and met setup and hold on every register path from the second
+functional ECO through the bist ECO stage, but northbound pass-through with pad and clock delays came to
 10.02 cycles on the ECO database, over the 10 cycles that release 1.0.1
 meets. The samplers of the northbound receive domain are clocked 0.06 ns
 before its capture flops after routing, and the first functional ECO
