@@ -181,14 +181,15 @@ proc eco_hold_margin {first} {
     return $first
 }
 
-# Repair setup (unless setup_passes is 0), then hold, with both corners loaded. The dram_dq read paths
+# Repair setup (unless setup_passes is 0; setup_flags go to repair_timing),
+# then hold, with both corners loaded. The dram_dq read paths
 # cannot be met on the board model and stay out of both. In func and bist the
 # outputs timed against the forwarded clocks and the half_clk paths stay out of
 # hold repair, and the outputs out of setup repair: with both corners loaded
 # they get the slow corner's latency up to their dividers and gates at the fast
 # corner too, so they are judged with one corner loaded. Shift has only the
 # tester's clock and keeps them all.
-proc eco_repair_timing {setup_passes hold_margin} {
+proc eco_repair_timing {setup_passes hold_margin {setup_flags {}}} {
     set hold_margin [eco_hold_margin $hold_margin]
     set divided [expr {[llength [get_clocks -quiet half_clk]] > 0}]
     if {$setup_passes > 0} {
@@ -196,7 +197,7 @@ proc eco_repair_timing {setup_passes hold_margin} {
         if {$divided} {
             set_false_path -setup -to [eco_forwarded_outputs]
         }
-        repair_timing -setup -setup_margin [eco_setup_margin] -repair_tns 100 -max_passes $setup_passes -verbose
+        repair_timing -setup -setup_margin [eco_setup_margin] -repair_tns 100 -max_passes $setup_passes -verbose {*}$setup_flags
     }
     set_false_path -hold -from [get_ports dram_dq*]
     if {$divided} {
@@ -366,7 +367,7 @@ proc eco_close {before name to rounds repair} {
         if {$round > 1} {
             set before [eco_snapshot]
             remove_fillers
-            global_route -start_incremental
+            global_route -start_incremental -allow_congestion
             set ::eco_round $round
             uplevel #0 $repair
         }

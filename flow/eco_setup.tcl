@@ -37,7 +37,12 @@ if {[info exists eco_read_edge]} {
 }
 report_corners $flow_dir/reports/eco_${eco_name}_before.txt
 
-# Note each cell and its master, then open the routes for the edits
+# Note each cell and its master, then open the routes for the edits.
+# Without -allow_congestion the half_clk hold stage of run release_6 repaired
+# for 20 minutes (GRT-0304 on a net whose guides missed a pin) and its
+# incremental route stopped on congestion (GRT-0116); with it the same stage
+# on a copy of that database took a minute and routed clean. Detailed
+# routing still fails a stage on any violation (eco_route_changed).
 set before [eco_snapshot]
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion

@@ -118,11 +118,16 @@ $(FLOW_DIR)/5_eco.odb: flow/eco.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_eco_fix.odb: flow/eco_fix.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco.odb
 	$(call eco_step,ECO_FROM=5_eco ECO_TO=5_eco_fix,flow/eco_fix.tcl,eco_fix)
 
+# The core flops that sample the receive domains after the receive capture
+# clock, as the pass-through check measures them, then setup again
+$(FLOW_DIR)/5_eco_receive.odb: flow/eco_receive.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_fix.odb
+	$(call eco_step,ECO_FROM=5_eco_fix ECO_TO=5_eco_receive,flow/eco_receive.tcl,eco_receive)
+
 # Hold last, once no clock or net moves any more: shift one corner at a time,
 # bist, the half_clk paths of func with the fast corner alone, then func with
 # both corners
-$(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_fix.odb
-	$(call eco_step,ECO_MODE=shift ECO_CORNERS=slow ECO_FROM=5_eco_fix ECO_TO=5_eco_shift_slow,flow/eco_hold.tcl,eco_shift_slow)
+$(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_receive.odb
+	$(call eco_step,ECO_MODE=shift ECO_CORNERS=slow ECO_FROM=5_eco_receive ECO_TO=5_eco_shift_slow,flow/eco_hold.tcl,eco_shift_slow)
 	$(call eco_step,ECO_MODE=shift ECO_CORNERS=fast ECO_FROM=5_eco_shift_slow ECO_TO=5_eco_shift,flow/eco_hold.tcl,eco_shift_fast)
 	$(call eco_step,ECO_MODE=bist ECO_FROM=5_eco_shift ECO_TO=5_eco_bist,flow/eco_hold.tcl,eco_bist)
 	$(call eco_step,ECO_MODE=func ECO_CORNERS=fast ECO_FROM=5_eco_bist ECO_TO=5_eco_half,flow/eco_hold.tcl,eco_func_fast)

@@ -113,6 +113,55 @@ tree stage, with margin for the 0.45 ns that the first functional ECO adds
 to the northbound capture clock, or that ECO must leave the receive clock
 alone.
 
+After the run: causes and the two fixes
+---------------------------------------
+
+Both stops were taken up on copies of this run's databases, with the flow
+scripts of the next commit.
+
+*Northbound capture clock.* Per capture flop, the first functional ECO's
+far-load rule (a ``buf_8`` among the loads of a clock net that stand more
+than 250 um from its driver) put ``ecoclk`` buffers on the ``u_nb_rx``
+leaves that carry the latest capture flops, which took them from 2.305 to
+2.748 ns; its five port-skew delay cells sit on early ones. The samplers
+came 0.33 ns earlier in the same stage (``u_nb_rx/_652_`` on a repeat
+branch from 2.301 to 1.963 ns). The earlier ECO form had not delayed
+the samplers as it meant to: each step named the previous delay cell's
+input pin by the name that it had given the cell, and ``insert_buffer``
+appends a number to that name, so every step after the first was lost
+(``STA-0363 pin 'ecorx_0/A' not found``).
+
+The new stage ``flow/eco_receive.tcl`` runs after the second functional
+ECO and before the hold stages, with the slow corner alone. It measures
+the latest receive clock at the capture flops and the earliest core clock
+at each sampler as the check does, and gives each clock net whose samplers
+arrive less than 0.25 ns after the capture clock delay cells, one at a
+time while the timer still reads them early, each inserted between the
+last one and the samplers, then a ``buf_4`` that drives them. On a copy of
+the second functional ECO's database it put 61 cells on 15 clock nets
+(northbound samplers from 2.09 to 2.70 ns moved to 3.16 to 3.31 ns at the
+stage's corner, against a capture clock of 2.88 ns there; four southbound
+nets got the buffer alone). ``make check-pass-latency`` on the result of
+its first round::
+
+    nb: receive data pad 0.81 ns (not added), receive clock at capture 2.79 ns, core clock at synchronizers 3.15 ns, forwarded clock pad 3.59 ns
+    nb: testbench 8.03 cycles + output 7.17 ns + receive 0.00 ns = 9.02 cycles, limit 10.0
+
+Southbound gave 7.91 cycles. The stage's second round stopped once in
+``repair_timing`` with RSZ-0074 (no global route to one pin of a
+``u_cmd_queue`` net) while it rebuffered 20 endpoints at -0.060 ns, which
+sizing and pin swaps had already brought to +0.087 ns; from the second
+round on the stage repairs setup by sizing and pin swaps alone.
+
+*Global-route congestion in the hold stage.* With ``global_route
+-start_incremental -allow_congestion`` in the ECO stages, the
+``half_clk`` hold stage on a copy of the bist ECO's database, at the
+run's 8 threads, inserted 5 hold buffers in its first round in about a
+minute (the run: 11 buffers in 20 minutes, with GRT-0304 on
+``u_dram_sched/state[1]``), and its incremental global and detailed
+routes ended without congestion or violation. Detailed routing still
+fails the stage on any violation that remains.
+
 Not run
 -------
 

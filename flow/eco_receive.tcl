@@ -1,0 +1,155 @@
+# Receive-sampler ECO of amb_chip, after flow/eco_fix.tcl and before the hold
+# stages (flow/eco_hold.tcl), from ECO_FROM to ECO_TO.
+#
+# A UI enters the core when the core flops that take data from a receive
+# domain (the pointer synchronizers, the repeat and merge registers) sample
+# it. Where the core clock reaches the earliest of them before the receive
+# clock reaches the capture flops of the receive data pins, the UI waits one
+# more core cycle, and pass-through grows by a whole cycle (Fling-AMB
+# specification, Pass-through; make check-pass-latency counts it so). The tree
+# stage aims these samplers after the receive clock on placement parasitics,
+# but the routed wires and the first two ECOs move both clocks: in run
+# release_6 the first functional ECO's far-load clock buffers took the
+# northbound capture clock from 2.30 to 2.75 ns, its clock edits brought the
+# samplers from 2.24 to 1.90 ns, and northbound pass-through read 10.02
+# cycles against the limit of 10.
+#
+# This stage measures both clocks as the check does, at the slow corner on
+# the extracted wires: the latest rising receive clock at the capture flops
+# from the receive clock pad, and the earliest rising core clock at each
+# sampler from the ref_clk pad. Each clock net whose samplers arrive less
+# than the margin after the capture clock gets delay cells ahead of those
+# samplers, one at a time while the timer still reads them early, then a
+# buffer that drives them. Setup is repaired after it; hold follows in the
+# hold stages, which run after this one. Each round routes and extracts the
+# edits and measures again.
+set eco_mode func
+set eco_from $::env(ECO_FROM)
+set eco_name receive
+set timing_corners slow
+source flow/eco_setup.tcl
+
+# The samplers come this many ns after the receive capture clock
+set receive_margin 0.25
+# At most this many delay cells ahead of one net's samplers in one round
+set receive_chain 8
+
+# Return the arrival in ns of a rising edge at a pin, late or early
+proc receive_arrival {pin min_max} {
+    set value [get_property $pin arrival_${min_max}_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        error "no arrival at [get_full_name $pin]"
+    }
+    return $value
+}
+
+# Return the names of the flops at the ends of a set of timing paths. The
+# names are taken before any arrival is read: reading arrivals while the path
+# ends of a query are still in use stopped OpenSTA on an internal assertion.
+proc receive_endpoint_flops {path_ends} {
+    set names {}
+    foreach path_end $path_ends {
+        set pin [get_property $path_end endpoint]
+        if {[$pin is_top_level_port]} continue
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+    return [lsort -unique $names]
+}
+
+# Return the latest receive clock at the capture flops of a direction, in ns
+# from its clock pad
+proc receive_capture {direction} {
+    set flops [receive_endpoint_flops [find_timing_paths -from [get_ports ${direction}_rx_data*] \
+        -path_delay max -group_path_count 100 -endpoint_path_count 1]]
+    if {[llength $flops] < 7} {
+        error "found [llength $flops] capture flops for ${direction}_rx_data, expected 7 or more"
+    }
+    set pad [receive_arrival [get_pins u_pad_${direction}_rx_clk/pad] max]
+    set capture 0.0
+    foreach flop $flops {
+        set capture [expr {max($capture, [receive_arrival [get_pins $flop/CLK] max] - $pad)}]
+    }
+    return $capture
+}
+
+# Return the core flops that take data from a direction's receive clock
+proc receive_samplers {direction} {
+    set flops [receive_endpoint_flops [find_timing_paths -from [get_clocks ${direction}_rx_clk] \
+        -to [get_clocks {core_clk half_clk}] -path_delay max -group_path_count 1000 -endpoint_path_count 1]]
+    if {[llength $flops] == 0} {
+        error "no path from ${direction}_rx_clk into the core clock"
+    }
+    return $flops
+}
+
+# Return the earliest core clock at a sampler, in ns from the ref_clk pad
+proc sampler_arrival {flop} {
+    return [expr {[receive_arrival [get_pins $flop/CLK] min] - [receive_arrival [get_pins u_pad_ref_clk/pad] min]}]
+}
+
+# Delay the samplers that arrive less than margin ns after the capture clock.
+# Return the number of cells added.
+proc eco_delay_samplers {margin prefix} {
+    global receive_chain
+    set block [ord::get_db_block]
+    worst_slack -max
+    set cells 0
+    foreach direction {sb nb} {
+        set capture [receive_capture $direction]
+        set target [expr {$capture + $margin}]
+        set samplers [receive_samplers $direction]
+        set early [dict create]
+        set earliest ""
+        foreach flop $samplers {
+            set arrival [sampler_arrival $flop]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+            if {$arrival < $target} {
+                set iterm [[$block findInst $flop] findITerm CLK]
+                dict lappend early [[$iterm getNet] getName] $flop
+            }
+        }
+        puts [format "ECO receive: %s capture clock %.3f ns, %d samplers, earliest %.3f ns, %d clock nets before %.3f ns" \
+            $direction $capture [llength $samplers] $earliest [dict size $early] $target]
+        dict for {net_name flops} $early {
+            set pins [get_pins [lmap flop $flops {string cat $flop /CLK}]]
+            set location [pin_centre [lmap flop $flops {[$block findInst $flop] findITerm CLK}]]
+            set start [tcl::mathfunc::min {*}[lmap flop $flops {sampler_arrival $flop}]]
+            set reached $start
+            set added 0
+            # Delay cells while the samplers read more than a buffer's delay early,
+            # then a buffer nearest the samplers that drives their clock pins
+            while {$reached < $target - 0.1 && $added < $receive_chain} {
+                insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins -location $location \
+                    -buffer_name ${prefix}_$cells -net_name ${prefix}_$cells
+                incr cells
+                incr added
+                set reached [tcl::mathfunc::min {*}[lmap flop $flops {sampler_arrival $flop}]]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+                -buffer_name ${prefix}_$cells -net_name ${prefix}_$cells
+            incr cells
+            set reached [tcl::mathfunc::min {*}[lmap flop $flops {sampler_arrival $flop}]]
+            puts [format "ECO receive: %d samplers on %s from %.3f to %.3f ns with %d delay cells and a buffer" \
+                [llength $flops] $net_name $start $reached $added]
+        }
+    }
+    return $cells
+}
+
+# After the first round, setup is repaired by sizing alone: in the second
+# round of the first trial of this stage, on the database of run release_6,
+# repair_timing stopped the session with RSZ-0074 (no global route to one
+# pin of a cmd_queue net) while it rebuffered 20 endpoints at -0.060 ns,
+# which sizing and pin swaps had already brought to +0.087 ns.
+proc eco_receive_repair {} {
+    puts "ECO receive: [eco_delay_samplers $::receive_margin ecorx_$::eco_round] cells on sampler clocks"
+    if {$::eco_round == 1} {
+        eco_repair_timing 5 0.05
+    } else {
+        eco_repair_timing 5 0.05 {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+    }
+}
+eco_receive_repair
+eco_close $before receive $::env(ECO_TO) 3 eco_receive_repair
