@@ -21,8 +21,10 @@ puts "ECO: [eco_buffer_slow_edges 2.0 ecoslew] slow edges buffered"
 # buf_16 where a net drives more than 8 (the fanout limit of the kit; the tree
 # builder left 32 and 16 on two roots in dram_io), and give the loads more than
 # 250 um from their driver a buf_8 among them (one leaf of sched_clk reached
-# two flops 440 um away with a 228 ps edge at the typical corner)
+# two flops 440 um away with a 228 ps edge at the typical corner), except on
+# the receive trees where the edge is good (eco_receive_loads)
 set clock_fixes 0
+set receive_skipped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
@@ -47,13 +49,17 @@ foreach net [$block getNets] {
             lappend far $iterm
         }
     }
+    if {[llength $far] > 0 && [llength $far] < [llength $loads] && [eco_receive_loads $far 0.19]} {
+        incr receive_skipped
+        continue
+    }
     if {[llength $far] > 0 && [llength $far] < [llength $loads]} {
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [eco_timer_pins $far] -location [pin_centre $far] \
             -buffer_name ecoclk_${clock_fixes} -net_name ecoclk_${clock_fixes}
         incr clock_fixes
     }
 }
-puts "ECO: $clock_fixes clock buffers added"
+puts "ECO: $clock_fixes clock buffers added, $receive_skipped receive clock nets with far loads left as they are"
 
 # Keep the registers on each clock's port paths within 0.5 ns of their mean
 # arrival, as sign-off asks with macros on the die. The transmit registers on

@@ -87,6 +87,10 @@ foreach net [$block getNets] {
         }
     }
     if {$near} continue
+    if {[eco_receive_loads $loads 0.19]} {
+        puts "ECO fix: [$net getName] left as it is, a receive clock net with a good edge"
+        continue
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [eco_timer_pins $loads] \
         -location [pin_centre $loads] -buffer_name ecofix_rep_$repeaters -net_name ecofix_rep_$repeaters
     incr repeaters

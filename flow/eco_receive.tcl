@@ -1,4 +1,4 @@
-# Receive-sampler ECO of amb_chip, after flow/eco_fix.tcl and before the hold
+# Receive-clock ECO of amb_chip, after flow/eco_fix.tcl and before the hold
 # stages (flow/eco_hold.tcl), from ECO_FROM to ECO_TO.
 #
 # A UI enters the core when the core flops that take data from a receive
@@ -14,7 +14,15 @@
 # samplers from 2.24 to 1.90 ns, and northbound pass-through read 10.02
 # cycles against the limit of 10.
 #
-# This stage measures both clocks as the check does, at the slow corner on
+# The same ECO's far-load buffers put the capture flops 0.93 ns after the
+# mean of the northbound port registers, over sign-off's 0.5 ns; they are
+# now left off the receive trees where the edge is good (flow/eco.tcl), and
+# routed they still stood 0.59 ns after the mean.
+#
+# This stage first delays the port registers of each receive clock that
+# arrive more than port_window before the latest of them, which raises the
+# mean and leaves the latest, the capture flops that set pass-through, where
+# they are. It then measures both clocks as the check does, at the slow corner on
 # the extracted wires: the latest rising receive clock at the capture flops
 # from the receive clock pad, and the earliest rising core clock at each
 # sampler from the ref_clk pad. Each clock net whose samplers arrive less
@@ -31,7 +39,9 @@ source flow/eco_setup.tcl
 
 # The samplers come this many ns after the receive capture clock
 set receive_margin 0.25
-# At most this many delay cells ahead of one net's samplers in one round
+# The port registers of a receive clock come within this many ns below the latest
+set port_window 0.4
+# At most this many delay cells ahead of one net's flops in one round
 set receive_chain 8
 
 # Return the arrival in ns of a rising edge at a pin, late or early
@@ -87,53 +97,97 @@ proc sampler_arrival {flop} {
     return [expr {[receive_arrival [get_pins $flop/CLK] min] - [receive_arrival [get_pins u_pad_ref_clk/pad] min]}]
 }
 
+# Return the latest rising clock at a flop's clock pin, in ns from the clock's source
+proc flop_arrival {flop} {
+    return [receive_arrival [get_pins $flop/CLK] max]
+}
+
+# Delay the clock of the flops that arrive before target ns by the arrival
+# command (a procedure that takes a flop's name). The flops on one clock net
+# get one chain: delay cells, one at a time while the timer still reads the
+# earliest of them more than a buffer's delay early, each inserted between
+# the last one and the flops, then a buf_4 nearest the flops that drives
+# them. Return the number of cells added.
+proc eco_lift_flops {flops arrival target prefix what} {
+    global receive_chain eco_lift_cells
+    set block [ord::get_db_block]
+    set early [dict create]
+    foreach flop $flops {
+        if {[$arrival $flop] < $target} {
+            set iterm [[$block findInst $flop] findITerm CLK]
+            dict lappend early [[$iterm getNet] getName] $flop
+        }
+    }
+    set cells 0
+    dict for {net_name group} $early {
+        set pins [get_pins [lmap flop $group {string cat $flop /CLK}]]
+        set location [pin_centre [lmap flop $group {[$block findInst $flop] findITerm CLK}]]
+        set start [tcl::mathfunc::min {*}[lmap flop $group {$arrival $flop}]]
+        set reached $start
+        set added 0
+        while {$reached < $target - 0.1 && $added < $receive_chain} {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins -location $location \
+                -buffer_name ${prefix}_$eco_lift_cells -net_name ${prefix}_$eco_lift_cells
+            incr eco_lift_cells
+            incr cells
+            incr added
+            set reached [tcl::mathfunc::min {*}[lmap flop $group {$arrival $flop}]]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+            -buffer_name ${prefix}_$eco_lift_cells -net_name ${prefix}_$eco_lift_cells
+        incr eco_lift_cells
+        incr cells
+        set reached [tcl::mathfunc::min {*}[lmap flop $group {$arrival $flop}]]
+        puts [format "ECO receive: %d %s on %s from %.3f to %.3f ns with %d delay cells and a buffer" \
+            [llength $group] $what $net_name $start $reached $added]
+    }
+    return $cells
+}
+set eco_lift_cells 0
+
+# Bring the port registers of each receive clock within port_window ns below
+# the latest of them. Sign-off holds them within 0.5 ns of their mean (with
+# macros on the die), and the capture flops of the northbound data pins sit
+# below two clock gates, 0.59 ns after the mean in run release_6 when routed:
+# the earlier ones are delayed, which raises the mean, and the latest, which
+# also set pass-through, stay. Return the number of cells added.
+proc eco_lift_port_registers {window prefix} {
+    worst_slack -max
+    set cells 0
+    foreach direction {sb nb} {
+        # The clock gates that the data pins enable (u_nb_rx/_651_) are no
+        # registers: delaying one delays the capture flops below it
+        set flops {}
+        foreach flop [receive_endpoint_flops [find_timing_paths -from [get_ports ${direction}_rx_data*] \
+                -path_delay max -group_path_count 1000 -endpoint_path_count 1]] {
+            if {![string match "*lgcp*" [[[[ord::get_db_block] findInst $flop] getMaster] getName]]} {
+                lappend flops $flop
+            }
+        }
+        set arrivals [lmap flop $flops {flop_arrival $flop}]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        puts [format "ECO receive: %s_rx_clk port registers %d, %.3f to %.3f ns, mean %.3f ns" \
+            $direction [llength $flops] $earliest $latest $mean]
+        incr cells [eco_lift_flops $flops flop_arrival [expr {$latest - $window}] ${prefix}_${direction}port "port registers"]
+    }
+    return $cells
+}
+
 # Delay the samplers that arrive less than margin ns after the capture clock.
 # Return the number of cells added.
 proc eco_delay_samplers {margin prefix} {
-    global receive_chain
-    set block [ord::get_db_block]
     worst_slack -max
     set cells 0
     foreach direction {sb nb} {
         set capture [receive_capture $direction]
         set target [expr {$capture + $margin}]
         set samplers [receive_samplers $direction]
-        set early [dict create]
-        set earliest ""
-        foreach flop $samplers {
-            set arrival [sampler_arrival $flop]
-            if {$earliest eq "" || $arrival < $earliest} {
-                set earliest $arrival
-            }
-            if {$arrival < $target} {
-                set iterm [[$block findInst $flop] findITerm CLK]
-                dict lappend early [[$iterm getNet] getName] $flop
-            }
-        }
-        puts [format "ECO receive: %s capture clock %.3f ns, %d samplers, earliest %.3f ns, %d clock nets before %.3f ns" \
-            $direction $capture [llength $samplers] $earliest [dict size $early] $target]
-        dict for {net_name flops} $early {
-            set pins [get_pins [lmap flop $flops {string cat $flop /CLK}]]
-            set location [pin_centre [lmap flop $flops {[$block findInst $flop] findITerm CLK}]]
-            set start [tcl::mathfunc::min {*}[lmap flop $flops {sampler_arrival $flop}]]
-            set reached $start
-            set added 0
-            # Delay cells while the samplers read more than a buffer's delay early,
-            # then a buffer nearest the samplers that drives their clock pins
-            while {$reached < $target - 0.1 && $added < $receive_chain} {
-                insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins -location $location \
-                    -buffer_name ${prefix}_$cells -net_name ${prefix}_$cells
-                incr cells
-                incr added
-                set reached [tcl::mathfunc::min {*}[lmap flop $flops {sampler_arrival $flop}]]
-            }
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
-                -buffer_name ${prefix}_$cells -net_name ${prefix}_$cells
-            incr cells
-            set reached [tcl::mathfunc::min {*}[lmap flop $flops {sampler_arrival $flop}]]
-            puts [format "ECO receive: %d samplers on %s from %.3f to %.3f ns with %d delay cells and a buffer" \
-                [llength $flops] $net_name $start $reached $added]
-        }
+        set arrivals [lmap flop $samplers {sampler_arrival $flop}]
+        puts [format "ECO receive: %s capture clock %.3f ns, %d samplers, earliest %.3f ns, target %.3f ns" \
+            $direction $capture [llength $samplers] [tcl::mathfunc::min {*}$arrivals] $target]
+        incr cells [eco_lift_flops $samplers sampler_arrival $target ${prefix}_${direction}rx samplers]
     }
     return $cells
 }
@@ -144,6 +198,7 @@ proc eco_delay_samplers {margin prefix} {
 # pin of a cmd_queue net) while it rebuffered 20 endpoints at -0.060 ns,
 # which sizing and pin swaps had already brought to +0.087 ns.
 proc eco_receive_repair {} {
+    puts "ECO receive: [eco_lift_port_registers $::port_window ecorx_$::eco_round] cells on port register clocks"
     puts "ECO receive: [eco_delay_samplers $::receive_margin ecorx_$::eco_round] cells on sampler clocks"
     if {$::eco_round == 1} {
         eco_repair_timing 5 0.05

@@ -32,6 +32,47 @@ proc eco_clock_arrival {pin clock} {
     return $latest
 }
 
+# Return the clocks whose rising edge reaches a pin, as the timer propagates them
+proc eco_pin_clocks {pin} {
+    set clocks {}
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {[v^]max (\S+) [v^] \(clock prop\)} [$path tag] -> name]} {
+                dict set clocks $name 1
+            }
+        }
+        $paths finish
+    }
+    return [dict keys $clocks]
+}
+
+# Return 1 where every load of a clock net carries a receive clock alone and
+# its worst edge at the slow corner is under limit ns. The far-load buffers of
+# the functional ECOs serve the edge at distant loads; on the receive trees of
+# run release_6 the edges stood at 0.06 to 0.11 ns, and three such buffers in
+# series took the northbound capture flops from 2.31 to 2.75 ns, 0.93 ns after
+# the mean of the port registers against sign-off's 0.5 ns.
+proc eco_receive_loads {iterms limit} {
+    worst_slack -max
+    foreach pin [eco_timer_pins $iterms] {
+        set clocks [eco_pin_clocks $pin]
+        if {[llength $clocks] == 0} {
+            return 0
+        }
+        foreach clock $clocks {
+            if {$clock ni {nb_rx_clk sb_rx_clk}} {
+                return 0
+            }
+        }
+        if {[get_property $pin slew_max] >= $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Delay the clock pins of the port registers of a clock that arrive more than
 # lead ns ahead of the mean, where the shortfall exceeds floor. A register
 # gets each delay cell of the chain while the remaining shortfall is above
