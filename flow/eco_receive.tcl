@@ -41,6 +41,8 @@ source flow/eco_setup.tcl
 set receive_margin 0.25
 # The port registers of a receive clock come within this many ns below the latest
 set port_window 0.4
+# where any of them stands more than this many ns from their mean
+set port_trigger 0.45
 # At most this many delay cells ahead of one net's flops in one round
 set receive_chain 8
 
@@ -145,13 +147,13 @@ proc eco_lift_flops {flops arrival target prefix what} {
 }
 set eco_lift_cells 0
 
-# Bring the port registers of each receive clock within port_window ns below
-# the latest of them. Sign-off holds them within 0.5 ns of their mean (with
+# Bring the port registers of each receive clock within window ns below the
+# latest of them, where one stands more than trigger ns from their mean. Sign-off holds them within 0.5 ns of their mean (with
 # macros on the die), and the capture flops of the northbound data pins sit
 # below two clock gates, 0.59 ns after the mean in run release_6 when routed:
 # the earlier ones are delayed, which raises the mean, and the latest, which
 # also set pass-through, stay. Return the number of cells added.
-proc eco_lift_port_registers {window prefix} {
+proc eco_lift_port_registers {window trigger prefix} {
     worst_slack -max
     set cells 0
     foreach direction {sb nb} {
@@ -170,7 +172,11 @@ proc eco_lift_port_registers {window prefix} {
         set earliest [tcl::mathfunc::min {*}$arrivals]
         puts [format "ECO receive: %s_rx_clk port registers %d, %.3f to %.3f ns, mean %.3f ns" \
             $direction [llength $flops] $earliest $latest $mean]
-        incr cells [eco_lift_flops $flops flop_arrival [expr {$latest - $window}] ${prefix}_${direction}port "port registers"]
+        # Only a clock whose registers stand more than trigger ns from their
+        # mean is lifted: each cell on a receive tree runs at idle
+        if {$latest - $mean > $trigger || $mean - $earliest > $trigger} {
+            incr cells [eco_lift_flops $flops flop_arrival [expr {$latest - $window}] ${prefix}_${direction}port "port registers"]
+        }
     }
     return $cells
 }
@@ -198,7 +204,7 @@ proc eco_delay_samplers {margin prefix} {
 # pin of a cmd_queue net) while it rebuffered 20 endpoints at -0.060 ns,
 # which sizing and pin swaps had already brought to +0.087 ns.
 proc eco_receive_repair {} {
-    puts "ECO receive: [eco_lift_port_registers $::port_window ecorx_$::eco_round] cells on port register clocks"
+    puts "ECO receive: [eco_lift_port_registers $::port_window $::port_trigger ecorx_$::eco_round] cells on port register clocks"
     puts "ECO receive: [eco_delay_samplers $::receive_margin ecorx_$::eco_round] cells on sampler clocks"
     if {$::eco_round == 1} {
         eco_repair_timing 5 0.05
