@@ -113,54 +113,81 @@ tree stage, with margin for the 0.45 ns that the first functional ECO adds
 to the northbound capture clock, or that ECO must leave the receive clock
 alone.
 
-After the run: causes and the two fixes
----------------------------------------
+After the run: causes and fixes
+-------------------------------
 
-Both stops were taken up on copies of this run's databases, with the flow
-scripts of the next commit.
+Both stops were taken up on copies of this run's databases, and a third
+miss that the run would have met at sign-off was found on the way.
 
-*Northbound capture clock.* Per capture flop, the first functional ECO's
-far-load rule (a ``buf_8`` among the loads of a clock net that stand more
-than 250 um from its driver) put ``ecoclk`` buffers on the ``u_nb_rx``
-leaves that carry the latest capture flops, which took them from 2.305 to
-2.748 ns; its five port-skew delay cells sit on early ones. The samplers
-came 0.33 ns earlier in the same stage (``u_nb_rx/_652_`` on a repeat
-branch from 2.301 to 1.963 ns). The earlier ECO form had not delayed
-the samplers as it meant to: each step named the previous delay cell's
-input pin by the name that it had given the cell, and ``insert_buffer``
-appends a number to that name, so every step after the first was lost
-(``STA-0363 pin 'ecorx_0/A' not found``).
+*Northbound capture clock.* The first functional ECO's far-load rule (a
+``buf_8`` among the loads of a clock net that stand more than 250 um from
+its driver) put three ``ecoclk`` buffers in series ahead of the latest
+northbound capture flops (``u_nb_rx/_665_`` to ``_678_``, which sit below
+the training gate and a second clock gate): from 2.305 to 2.748 ns from the
+receive clock pad. The edges there had been 0.06 to 0.11 ns at the slow
+corner, so the buffers served nothing. In the same stage the samplers came
+0.33 ns earlier (``u_nb_rx/_652_`` on a repeat branch from 2.301 to 1.963
+ns). The earlier ECO form had not delayed the samplers as it meant to: each
+step named the previous delay cell's input pin by the name that it had given
+the cell, and ``insert_buffer`` appends a number to that name, so every step
+after the first was lost (``STA-0363 pin 'ecorx_0/A' not found``).
 
-The new stage ``flow/eco_receive.tcl`` runs after the second functional
-ECO and before the hold stages, with the slow corner alone. It measures
-the latest receive clock at the capture flops and the earliest core clock
-at each sampler as the check does, and gives each clock net whose samplers
-arrive less than 0.25 ns after the capture clock delay cells, one at a
-time while the timer still reads them early, each inserted between the
-last one and the samplers, then a ``buf_4`` that drives them. On a copy of
-the second functional ECO's database it put 61 cells on 15 clock nets
-(northbound samplers from 2.09 to 2.70 ns moved to 3.16 to 3.31 ns at the
-stage's corner, against a capture clock of 2.88 ns there; four southbound
-nets got the buffer alone). ``make check-pass-latency`` on the result of
-its first round::
+*Port-register skew.* Sign-off holds the registers on a clock's port paths
+within 0.5 ns of their mean. The 87 northbound port registers spread from
+1.15 to 2.31 ns routed (mean 1.72 ns, the latest 0.59 ns after it) and from
+1.40 to 2.75 ns after the first functional ECO (0.93 ns after the mean), so
+the run would have failed the ``clocks`` item (release 1.0.1: 0.486 ns).
+The capture flops below two clock gates are the latest.
 
-    nb: receive data pad 0.81 ns (not added), receive clock at capture 2.79 ns, core clock at synchronizers 3.15 ns, forwarded clock pad 3.59 ns
+*Fixes.* ``flow/eco.tcl`` and ``flow/eco_fix.tcl`` leave a receive clock net
+alone where every load's edge is under 0.19 ns at the slow corner
+(``eco_receive_loads``). A new stage, ``flow/eco_receive.tcl``, runs after
+the second functional ECO and before the hold stages with the slow corner
+alone. Where a receive clock's port registers (clock gates aside) stand
+more than 0.45 ns from their mean, it delays those more than 0.4 ns before
+the latest; it then measures the latest receive clock at the capture flops
+and the earliest core clock at each sampler as ``make check-pass-latency``
+does, and delays the samplers that come less than 0.25 ns after the capture
+clock. Each clock net's early flops get one chain: delay cells, one at a
+time while the timer still reads them early, each inserted between the last
+one and the flops, then a ``buf_4`` that drives them. From the second round
+on the stage repairs setup by sizing and pin swaps alone: in an earlier
+trial its second round stopped in ``repair_timing`` with RSZ-0074 (no global
+route to one pin of a ``u_cmd_queue`` net) while it rebuffered 20 endpoints
+at -0.060 ns, which sizing and pin swaps had already brought to +0.087 ns.
+
+The three functional stages with these scripts, run in turn on a copy of
+this run's routed database (6 threads, so not identical to a run at 8):
+
+.. code-block:: text
+
+   eco:     37 clock buffers added, 5 receive clock nets with far loads left as they are
+   eco_fix: northbound port registers 1.671 to 2.615 ns, mean 2.043 ns;
+            southbound 1.322 to 2.109 ns, mean 1.691 ns
+   eco_receive, round 1: northbound port registers lifted on 27 clock nets;
+            nb capture clock 2.460 ns, samplers from 2.088 ns, target 2.710 ns
+   eco_receive, round 2: nb port registers 2.262 to 2.623 ns, mean 2.390 ns;
+            sb 1.733 to 2.099 ns, mean 1.858 ns;
+            nb samplers from 2.785 ns against a capture clock of 2.471 ns;
+            sb samplers from 2.253 ns against 1.947 ns
+   end of the stage: setup +0.059 ns, hold +0.054 ns (slow corner)
+
+``make check-pass-latency`` on that stage's database::
+
+    sb: testbench 6.94 cycles + output 7.07 ns + receive 0.00 ns = 7.91 cycles, limit 10.0
+    nb: receive data pad 0.81 ns (not added), receive clock at capture 2.39 ns, core clock at synchronizers 2.73 ns, forwarded clock pad 3.59 ns
     nb: testbench 8.03 cycles + output 7.17 ns + receive 0.00 ns = 9.02 cycles, limit 10.0
 
-Southbound gave 7.91 cycles. The stage's second round stopped once in
-``repair_timing`` with RSZ-0074 (no global route to one pin of a
-``u_cmd_queue`` net) while it rebuffered 20 endpoints at -0.060 ns, which
-sizing and pin swaps had already brought to +0.087 ns; from the second
-round on the stage repairs setup by sizing and pin swaps alone.
+That trial still lifted the southbound registers (0.42 ns from their mean);
+the stage now leaves a clock under 0.45 ns alone.
 
 *Global-route congestion in the hold stage.* With ``global_route
--start_incremental -allow_congestion`` in the ECO stages, the
-``half_clk`` hold stage on a copy of the bist ECO's database, at the
-run's 8 threads, inserted 5 hold buffers in its first round in about a
-minute (the run: 11 buffers in 20 minutes, with GRT-0304 on
-``u_dram_sched/state[1]``), and its incremental global and detailed
-routes ended without congestion or violation. Detailed routing still
-fails the stage on any violation that remains.
+-start_incremental -allow_congestion`` in the ECO stages, the ``half_clk``
+hold stage on a copy of the bist ECO's database, at the run's 8 threads,
+inserted 5 hold buffers in its first round in about a minute (the run: 11
+buffers in 20 minutes, with GRT-0304 on ``u_dram_sched/state[1]``), and its
+three rounds routed with no violation (hold +0.012 ns at the end of the
+stage). Detailed routing still fails a stage on any violation that remains.
 
 Not run
 -------
