@@ -131,3 +131,33 @@ proc gate_clocks {} {
     }
     return $names
 }
+
+# Fail where a standard cell's orientation does not suit its row: a cell in a
+# row of the other orientation puts its supply rails across the row's VDD and
+# VSS. detailed_placement and check_placement leave a FIRM cell as it is, and
+# run release_7 reached sign-off with eight root gates flipped (a VDD-VSS
+# short on Metal1 and 136 supply pins cut off). Seen to fail on the tree
+# database of that run (flow/cts.tcl before the orientation fix): 8 cells.
+proc check_row_orientation {} {
+    set block [ord::get_db_block]
+    set orients [dict create]
+    foreach row [$block getRows] {
+        dict set orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    set suits {R0 {R0 MY} MX {MX R180}}
+    set bad {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$inst getPlacementStatus] eq "NONE"} continue
+        set y [lindex [$inst getLocation] 1]
+        if {![dict exists $orients $y]} {
+            lappend bad "[$inst getName] (no row at its y)"
+        } elseif {[$inst getOrient] ni [dict get $suits [dict get $orients $y]]} {
+            lappend bad "[$inst getName] ([$inst getOrient] in a [dict get $orients $y] row)"
+        }
+    }
+    if {[llength $bad] > 0} {
+        error "[llength $bad] cells do not suit their rows' orientation: [lrange $bad 0 9]"
+    }
+    puts "Row orientation: every placed standard cell suits its row"
+}

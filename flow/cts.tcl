@@ -177,6 +177,20 @@ foreach inst [$block getInsts] {
     place_centred $inst [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
 }
 
+# Return the orientation of the row whose bottom edge is at y. A cell held
+# FIRM keeps the orientation that it is given, and detailed placement does not
+# check it: in run release_7 eight root gates sat in rows of the other
+# orientation, their supply rails across the rows' VDD and VSS (a short on
+# Metal1, 136 supply pins cut off and 13 DRC rules broken around the root).
+proc row_orient {block y} {
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            return [$row getOrient]
+        }
+    }
+    error "no row starts at y = $y"
+}
+
 # Place the root gates in two columns either side of the core's centre, where
 # the root buffer will stand, so that the full-rate trunk ends there. Gates
 # with sinks to the west take the west column, and each column runs north to
@@ -200,7 +214,9 @@ dict for {side entries} $columns {
     set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
     foreach entry $entries {
         set gate [lindex $entry 0]
-        $gate setLocation $x [expr {[$core yMin] + $row * $row_height}]
+        set y [expr {[$core yMin] + $row * $row_height}]
+        $gate setOrient [row_orient $block $y]
+        $gate setLocation $x $y
         $gate setPlacementStatus FIRM
         incr row -1
     }
@@ -486,6 +502,7 @@ foreach port {sb_tx_clk nb_tx_clk dram_clk} {
         -buffer_name fwdbuf_$port -net_name fwdbuf_$port
 }
 detailed_placement
+check_row_orientation
 write_db $flow_dir/4_1_cts.odb
 
 # Time with propagated clocks from here on

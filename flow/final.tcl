@@ -5,6 +5,7 @@ read_db $flow_dir/5_eco_read.odb
 
 # Check the routed database before writing it out
 check_placement -verbose
+check_row_orientation
 check_supplies
 check_macros
 

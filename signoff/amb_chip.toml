@@ -58,9 +58,9 @@ reason = "lockup latches where a scan chain changes clock domain"
 # Entries for a test mode alone come first, because they take its crossings first.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.bist_mode", "u_core.sb_retrain_hold", "u_core.nb_retrain_hold", "u_core.return_hold"]
+from = ["rst_n", "u_core.bist_mode", "u_core.sb_retrain_hold", "u_core.nb_retrain_hold"]
 modes = ["bist"]
-reason = "in BIST the receive and return domains are held in reset, and rst_n, the BIST select and the retrain and return holds reach them only through their reset synchronizers"
+reason = "in BIST the receive and return domains are held in reset, and rst_n, the BIST select and the retrain holds reach them only through their reset synchronizers; the return hold reaches nothing in BIST, whose select holds the return domain's reset (run release_7 found its name matched no crossing there)"
 
 [[crossing]]
 scheme = "static"
