@@ -499,6 +499,19 @@ commit and, for comparison, on commit ``deb11f0`` before the change.
      - minor
      - the counts are restated from the stitching of run ``release_6``
      - scan stitching at global placement, ``make scan-flush``
+   * - S5
+     - Found by the full run ``release_7``, not by the review: the tree
+       stage places the 13 root gates in two columns and holds them FIRM
+       with their location set but not their orientation, and eight of them
+       sat in rows of the other orientation. Sign-off found a ``VDD`` to
+       ``VSS`` short on Metal1, 136 supply pins cut off, 585 DRC markers on
+       13 front-end rules at the root, and an LVS short
+     - serious
+     - each root gate takes its row's orientation, and the tree and final
+       stages fail on any cell that does not suit its row
+       (``check_row_orientation``, seen to fail on that run's tree database)
+     - the tree stage of the same placement (no cell off, 8 before); a
+       full run is still to come
 
 These cases were worked through and hold. Insertion at the slow corner is
 2.147 to 3.179 ns on rising sinks and 1.962 to 2.212 ns on the falling-edge

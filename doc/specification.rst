@@ -1635,6 +1635,13 @@ idle limit is then 1.29 mW, and the same rows draw 1.48 mW: the receive
 units 0.53 mW, the receive and return trees 0.37 mW, the repeat, merge and
 transmit units 0.33 mW and the refresh ticks 0.25 mW.
 
+On the final netlist of run ``release_7`` with extracted parasitics
+(runs/final_7.rst) the structure draws 3.357, 5.090 and 8.928 mW, idle
+37.6% and quarter load 57.0%, with an access increment of 0.311. Its
+receive-clock ECO stage adds delay cells on the receive port registers'
+and the samplers' clocks, which run at idle. The limit is then 1.31 mW,
+and the receive units alone draw 0.52 mW of it at idle.
+
 Protocol models
 ---------------
 

@@ -24,3 +24,4 @@ release_4_repeat,c6fb715,signoff,-4.239,-31.44,0.024,0,0,1991282,20061
 trial_recovery,60f1921 (tree stage),cts,-2.682,-65.244,-1.265,,,1991282,
 release_5,659c14c,global route gate,-0.922,-67.476,-0.902,0,,1991282,
 release_6,60f1921,eco (stopped in the half_clk hold stage; GRT-0116),-2.139,-54.362,0.051,,0,1991282,
+release_7,d2ea470,signoff (SIGNOFF FAIL: root gates flipped; port skew of half_clk and dram_rclk),-4.741,-36.51,0.047,0,585,1991282,19694

@@ -32,25 +32,31 @@ tree stage builds the core clock tree by hand with every root gate beside
 the root buffer, so that at idle the full-rate tree ends there. Each part
 of the RTL change left the chip's pins cycle-identical in every bench run
 against the RTL before it, and the whole passes every run with the same
-figures. On a routed
-and extracted database the change lowers idle from 5.13 to 3.23 mW and
-full load from 12.01 to 8.75 mW, so the ratios move from 42.7% and 61.0%
-to 36.9% and 56.6% (second table). The floor of the structure is
-set by the receive units, which keep their rate whatever the tree: they
-and the other rows that keep their rate draw more than the idle limit of
-the smaller access power (*Fling-AMB specification*, Power).
+figures.
 
-The change is not released. Its first full run, `release_6` (one `make
-signoff` on a clean clone of 60f1921, runs/final_6.rst), routed with no
-violation and met setup and hold on every register path from the second
-functional ECO through the bist ECO stage, but northbound pass-through with pad and clock delays came to
-10.02 cycles on the ECO database, over the 10 cycles that release 1.0.1
-meets. The samplers of the northbound receive domain are clocked 0.06 ns
-before its capture flops after routing, and the first functional ECO
-delayed the receive clock at the capture flops by 0.45 ns more. The run then
-ended in the hold stage of `half_clk` at the fast corner, whose incremental
-global route ended with congestion (GRT-0116) after 11 hold buffers, before
-the GDS and sign-off.
+The change is not released. Its full run `release_7` (one clean `make
+signoff` of d2ea470, runs/final_7.rst) reached GDS and sign-off with every
+register path met in every mode and corner, northbound pass-through with
+pad and clock delays at 9.06 cycles and the receive clocks' port skew met,
+and gave SIGNOFF FAIL: the tree stage had placed eight of the root gates
+in rows of the other orientation, which shorts `VDD` to `VSS` on Metal1
+and cuts their supply pins off (grid, routing, ir, drc and lvs fail), a
+crossing entry still named the return hold in BIST (crossings), and the
+port skew of `half_clk` (0.513 ns) and `dram_rclk` (0.533 ns) misses the
+0.5 ns that release 1.0.1 met (clocks). Commit 5cee9d7 places the root
+gates in their rows' orientation, checks every cell's orientation at the
+tree and final stages, and corrects the crossing entry; these were checked
+on the tree stage and the crossings of that run, but no full run has
+been made with them yet. The causes of the two port-skew misses are
+not found. Release 1.1 waits for a clean `make signoff` with no item of
+1.0.1 failing.
+
+Before it, run `release_6` (runs/final_6.rst) stopped in the ECOs, with
+northbound pass-through at 10.02 cycles: the ECO stages now leave good
+receive leaves without far-load buffers, lift the early receive port
+registers and aim the receive samplers after the capture clock in a stage
+of their own (`flow/eco_receive.tcl`), and open their incremental routes
+with congestion allowed.
 
 Release 1.0.1, runs `release_4` and `release_4_repeat`, which built identical
 databases (runs/final_5.rst):
@@ -85,23 +91,30 @@ databases (runs/final_5.rst):
 | LVS | clean | pass | `release_4`, 646f7e6 |
 | antennas | none | none | `release_4`, 646f7e6 |
 
-Main, the power-recovery change (runs/final_6.rst and
-runs/power_recovery_trial.rst):
+Main, the power-recovery change, run `release_7` at d2ea470
+(runs/final_7.rst; the trial tree in runs/power_recovery_trial.rst):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full-load throughput (`read_return_cycles`) | 24 core cycles | 24 | `make bench`, 60f1921 |
-| pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03, as before | `make bench`, 60f1921 |
-| pass-through with pad and clock delays from timing | 10 core cycles | northbound 10.02 on the second functional ECO's database, 10.01 routed, 9.09 at the tree stage (open); southbound 7.91 | `make check-pass-latency` by hand, `release_6`, 60f1921 |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.2% lines, 98.6% branches; 28 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, 60f1921 (RTL of d6ec222) |
+| full-load throughput (`read_return_cycles`) | 24 core cycles | 24 | sign-off bench, `release_7`, d2ea470 |
+| pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03, as before | `release_7`, d2ea470 |
+| pass-through with pad and clock delays from timing | 10 core cycles | 7.91 southbound, 9.06 northbound (10.02 in run `release_6`) | `make check-pass-latency`, `release_7`, d2ea470 |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.2% lines, 98.6% branches; 28 of 30 and 20 of 20 | `release_7`, d2ea470 |
+| gate-level runs (synthesized and final netlist) | every run passes | 24 of 24, `modes` and memory BIST included | `release_7`, d2ea470 |
 | clocks that must stop at idle | no edge in the idle window | none runs; the scheduler gate 390 edges for 270 refresh ticks and 8 refreshes | `make check-idle-clocks`, 60f1921 |
-| cells | 13,500 planned, at most 27,000 | 12,822 without buffers, 13,556 with | `release_6`, 60f1921 |
-| utilization of the core region | 53% | 52.8% at floorplan | `release_6`, 60f1921 |
-| core clock insertion, slow corner, trial tree | 3.4 ns (3.5 ns after routing) | 2.31 to 3.33 ns rising sinks, 2.11 to 2.31 ns falling sinks; 13 root gates, none on a third level | `make insertion`, `trial_recovery`, 60f1921 |
-| setup and hold of every register path | 0 | met at the end of every ECO stage from the second functional ECO to the bist stage (second functional ECO +0.084 ns setup, +0.095 and +0.049 ns hold; bist +0.092 and +0.051 ns hold) | `release_6`, 60f1921 |
-| idle core power over full load | 20% (19% budgeted) | 36.9%: 3.23 mW against 8.75 mW (open) | `make power-budget` on the bist ECO's database with its extracted parasitics, `release_6`, 60f1921 |
-| quarter load power over full load | 45% | 56.6%: 4.95 mW; access increment 0.311 (open) | same |
-| GDS, DRC, LVS, antennas, IR drop, gate-level runs, scan flush, sign-off | as for release 1.0.1 | not reached: the run stopped in the fourth hold stage of the ECOs (GRT-0116) | `release_6` |
+| setup slack, every mode, slow and typical corner | 0 | every register path met; the eight `dram_dq` read inputs miss by up to 4.74 ns at the slow corner and 0.384 ns at the typical corner under the tool's port model (`tool:`) | `release_7`, d2ea470 |
+| hold slack, every mode and corner | 0 | met everywhere, worst +0.047 ns (fast corner) | `release_7`, d2ea470 |
+| clock-pin slew at the typical corner | 150 ps | 116 ps | `release_7`, d2ea470 |
+| port-register skew | 0.5 ns (macros 3%) | receive clocks 0.321 ns northbound (0.93 ns before the ECO changes) and 0.426 ns southbound; `half_clk` 0.513 ns and `dram_rclk` 0.533 ns at the slow corner (open) | `release_7`, d2ea470 |
+| slew, capacitance, fanout | Liberty's and the constraints' | every pin within its limits but the `dram_dq` pad pins (10.36 to 10.39 pF, open as before) | `release_7`, d2ea470 |
+| cells | 13,500 planned, at most 27,000 | 12,822 without buffers and 734 buffers from synthesis (sign-off counts 13,630); 19,694 placed cells | `release_7`, d2ea470 |
+| utilization of the core region | 53% | 52.85% at floorplan; 57.97% after repair, tree and ECO cells | `release_7`, d2ea470 |
+| core clock insertion, pad to every sink, slow corner | 3.5 ns | 2.056 to 3.418 ns rising sinks, 2.214 to 2.327 ns falling sinks | `make insertion`, `release_7`, d2ea470 |
+| idle core power over full load | 20% (19% budgeted) | 37.6%: 3.357 mW against 8.928 mW (open; 42.7% in release 1.0.1) | `make power-budget` on the final netlist with extracted parasitics, `release_7`, d2ea470 |
+| quarter load power over full load | 45% | 57.0%: 5.090 mW; access increment 0.311 (open; 61.0% in release 1.0.1) | same |
+| scan flush, four-state run, hand-off views | pass | scan flush 53,232 checks; every output known from cycle 4; views check passed | `release_7`, d2ea470 |
+| DRC, LVS, supply grid, IR drop | clean, one piece | fail: 585 DRC markers on 13 front-end rules, one `VDD`-`VSS` short on Metal1 and 136 supply pins cut off, all at eight root gates placed in rows of the other orientation; IR drop and the scan-shift IR not computed (supply not in one piece). Fixed at 5cee9d7, not yet run | `release_7`, d2ea470 |
+| antennas | none | none | `release_7`, d2ea470 |
 
 ### Closed
 
@@ -168,6 +181,12 @@ runs/power_recovery_trial.rst):
 - The design review's findings Q1 to Q5 of the power-recovery change and
   S1 to S4 of its implementation are in doc/design_review.rst, each with the
   run or test that covers it.
+- On main (run `release_7`): northbound pass-through with pad and clock
+  delays 9.06 cycles, the receive clocks' port skew (0.321 and 0.426 ns),
+  every register path in every mode and corner, hold everywhere, insertion
+  within 3.5 ns, gate-level runs, scan flush, the four-state run and the
+  views check. The `half_clk` hold stage routes clean with congestion
+  allowed in the ECOs' incremental routes (GRT-0116 in run `release_6`).
 - Continuous integration (`.ci/run`) passes on a clean clone.
 
 ### Open
@@ -177,9 +196,9 @@ runs/power_recovery_trial.rst):
   and load the board's driver model with the same.
 - The read-data setup under the tool's port model (`tool:` rows, above).
 - The power ratios. Release 1.0.1 draws idle 42.7% and quarter load 61.0%
-  of full load (5.13, 7.32 and 12.01 mW, final netlist), main 36.9% and
-  56.6% (3.23, 4.95 and 8.75 mW on a routed and extracted
-  database of run `release_6`), against 20% and 45%. Four attempts are
+  of full load (5.13, 7.32 and 12.01 mW, final netlist), main 37.6% and
+  57.0% (3.357, 5.090 and 8.928 mW on the final netlist of run
+  `release_7` with extracted parasitics), against 20% and 45%. Four attempts are
   behind these figures: unit gating; the branch gates at the root of the
   tree (runs/power_tree_trial.rst); the refresh timers on a gate of their
   own (runs/power_refresh_gate_trial.rst); and the power-recovery structure
@@ -187,19 +206,17 @@ runs/power_recovery_trial.rst):
   which keep their rate: with the rows that keep their rate they draw more
   than the idle limit that the smaller access power of the new tree allows
   (*Fling-AMB specification*, Power).
-- Northbound pass-through on main: 10.02 cycles on the database of the
-  second functional ECO of run `release_6` (runs/final_6.rst, Pass-through).
-  The tree stage aims the receive samplers by their late arrival on
-  placement parasitics, routing moved them 0.06 ns ahead of the capture
-  clock, and the first functional ECO delayed that clock by 0.45 ns more.
-  Two ECO fixes were tried on copies of the databases and not committed: a
-  stage that delays the early samplers moved the earliest from 2.04 to
-  2.26 ns only, and leaving the receive trees out of the second ECO's clock
-  repeaters changed the capture clock by 0.04 ns.
-- Run `release_6` did not reach the GDS or sign-off: the incremental
-  global route of its hold stage for `half_clk` at the fast corner ended
-  with congestion (GRT-0116) after 11 hold buffers on 38 nets. Release 1.1
-  waits for one clean `make signoff` of main with pass-through met.
+- Main's run `release_7` failed grid, routing, ir, drc and lvs at eight
+  root gates placed in rows of the other orientation, and crossings at a
+  stale name in the BIST reset entry. Both are corrected at 5cee9d7 and
+  checked on the tree stage and on that run's netlist, but no full run has
+  been made with them.
+- Port skew of `half_clk` (0.513 ns, five `dram_io` pin registers late)
+  and of `dram_rclk` (0.533 ns, its eight registers in two groups) at the
+  slow corner in func and bist, run `release_7`, against 0.5 ns; release
+  1.0.1 met both. The causes are not found (listed in `signoff/pending`).
+- Release 1.1 is not made: it waits for one clean `make signoff` of main
+  that fails no item that release 1.0.1 passed.
 - The tree stage adds delay cells on branches that run at idle (design
   review finding S3), and the floorplan guide that would place the
   always-on logic along the link band was not tried.
@@ -240,8 +257,9 @@ release is signed off. `signoff run --release` was not run, because nothing
 may be open for it, and every miss of a release stands with its figure and
 cause in `signoff/pending` at its commit. Those of 1.0.1 are listed under
 *Open* above. The power-recovery change on main is not a release: its run
-`release_6` did not reach sign-off (*Status*), and release 1.1 waits for a
-clean `make signoff` of main with every item of 1.0.1 still met.
+`release_6` did not reach sign-off, and its run `release_7` (d2ea470) gave
+SIGNOFF FAIL (*Status*). Release 1.1 waits for a clean `make signoff` of
+main with every item of 1.0.1 still met.
 
 ## Layout of the repository
 
@@ -280,7 +298,8 @@ The Murphi models need the Debian package rumur.
 
 `build/` holds every generated file. A whole `make signoff THREADS=8`
 from a clean `build/` takes 2 h 31 min to 2 h 37 min on an otherwise idle
-15-core machine (runs `release_4_repeat` and `release_4`), and up to
+15-core machine (runs `release_4_repeat` and `release_4`), 2 h 57 min
+for run `release_7` with other jobs on the remaining cores, and up to
 4 h 36 min when other jobs share the machine (a clean `make signoff
 THREADS=8 CPUS=0-7` of commit deb11f0). In run `release_4`, routing with
 its antenna repair took about 50 minutes, the
