@@ -48,8 +48,10 @@ gates in their rows' orientation, checks every cell's orientation at the
 tree and final stages, and corrects the crossing entry; these were checked
 on the tree stage and the crossings of that run, but no full run has
 been made with them yet. The causes of the two port-skew misses are
-not found. Release 1.1 waits for a clean `make signoff` with no item of
-1.0.1 failing.
+not found. On its final netlist idle draws 37.6% and quarter load 57.0% of
+full load (3.357, 5.090 and 8.928 mW; 42.7% and 61.0% in release 1.0.1),
+against 20% and 45%. Release 1.1 waits for a clean `make signoff` with no
+item of 1.0.1 failing.
 
 Before it, run `release_6` (runs/final_6.rst) stopped in the ECOs, with
 northbound pass-through at 10.02 cycles: the ECO stages now leave good
@@ -142,8 +144,9 @@ Main, the power-recovery change, run `release_7` at d2ea470
 - The read-data setup rows are `tool:` rows: only the eight `dram_dq` read
   inputs fail the slow and typical corners' setup items, under the tool's
   one-driver model of a bidirectional port, and the read path with the
-  SDRAM's own edge stands in. They were tried again in run `release_4` and
-  fail as before.
+  SDRAM's own edge stands in. They were tried again in runs `release_4`
+  and `release_7` and fail as before (`release_7`: the eight inputs by up to
+  4.74 ns at the slow corner and 0.384 ns at the typical corner).
 - The board model, the output and bidirectional pads held to their tables,
   the gate-level run `modes`, the read capture clocked only for read beats,
   the branch-gate enables, the power breakdown by branch, the hand-off
