@@ -31,6 +31,14 @@
 # buffer that drives them. Setup is repaired after it; hold follows in the
 # hold stages, which run after this one. Each round routes and extracts the
 # edits and measures again.
+#
+# Between the two, in the first round, the port registers of half_clk,
+# dram_rclk and both receive clocks are held to sign-off's port skew, which
+# takes the mean over all of a clock's registers (eco_port_skew_repair of
+# flow/eco_route.tcl): in run release_7 five dram_io pin registers stood
+# 0.513 ns after the half_clk mean, behind two far-load buffers of the first
+# ECOs, and the read-data capture registers 0.533 ns after the dram_rclk
+# mean, below the capture gate's own leaf and fanout buffers.
 set eco_mode func
 set eco_from $::env(ECO_FROM)
 set eco_name receive
@@ -45,6 +53,13 @@ set port_window 0.4
 set port_trigger 0.45
 # At most this many delay cells ahead of one net's flops in one round
 set receive_chain 8
+# Port registers that stand more than skew_limit ns from the mean of all of
+# their clock's registers, as sign-off measures port skew against 0.5 ns, are
+# brought to skew_target ns from it (eco_port_skew_repair), in the first
+# round; the later rounds report the skew on the new wires
+set skew_clocks {half_clk dram_rclk nb_rx_clk sb_rx_clk}
+set skew_limit 0.42
+set skew_target 0.3
 
 # Return the arrival in ns of a rising edge at a pin, late or early
 proc receive_arrival {pin min_max} {
@@ -205,6 +220,13 @@ proc eco_delay_samplers {margin prefix} {
 # which sizing and pin swaps had already brought to +0.087 ns.
 proc eco_receive_repair {} {
     puts "ECO receive: [eco_lift_port_registers $::port_window $::port_trigger ecorx_$::eco_round] cells on port register clocks"
+    if {$::eco_round == 1} {
+        puts "ECO receive: [eco_port_skew_repair $::skew_clocks $::skew_limit $::skew_target ecoskew] port skew edits"
+    } else {
+        foreach clock $::skew_clocks {
+            eco_port_skew $clock
+        }
+    }
     puts "ECO receive: [eco_delay_samplers $::receive_margin ecorx_$::eco_round] cells on sampler clocks"
     if {$::eco_round == 1} {
         eco_repair_timing 5 0.05
@@ -214,3 +236,7 @@ proc eco_receive_repair {} {
 }
 eco_receive_repair
 eco_close $before receive $::env(ECO_TO) 3 eco_receive_repair
+# Port skew on the last round's wires
+foreach clock $skew_clocks {
+    eco_port_skew $clock
+}

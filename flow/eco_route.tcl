@@ -126,6 +126,230 @@ proc eco_delay_port_registers {clock ports side lead floor chain factor prefix} 
     return $cells
 }
 
+# Port skew as sign-off measures it: each register on a clock's port paths
+# within 0.5 ns of the mean arrival of all the clock's registers (macros
+# aside), not of the port registers alone. In run release_7 the half_clk
+# mean over its 278 registers was 2.535 ns and five dram_io pin registers
+# stood at 3.048 ns; the dram_rclk mean over 156 registers was 2.557 ns and
+# its eight read-data capture registers, below the return gate and the
+# capture gate, stood at 3.05 to 3.09 ns. These procedures read the latest
+# rising arrival with the constraints' 5% late derate, which sign-off's
+# figure leaves out, so they read about 5% more skew than sign-off.
+# Return the sinks of a clock as sign-off counts them for port skew: the
+# clock pins of registers (macros aside) that its rising edge reaches, each with
+# its latest rising arrival in ns. A dict of pin name to arrival.
+proc eco_clock_sinks {clock} {
+    worst_slack -max
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend pins $pin }
+    }
+    set sinks [dict create]
+    foreach pin $pins {
+        set arrival [eco_clock_arrival $pin $clock]
+        if {$arrival ne ""} {
+            dict set sinks [get_full_name $pin] $arrival
+        }
+    }
+    return $sinks
+}
+
+# Return the registers on a clock's port paths, by instance name, each with
+# its latest rising arrival of the clock: the registers that capture from a
+# timed input or launch to a timed output. Clock gates that an input enables
+# are no registers.
+proc eco_port_registers {clock} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        set direction [get_property $port direction]
+        if {$direction eq "input" && [sta::is_clock [sta::get_port_pin $port]]} continue
+        if {$direction in {input inout bidirect}} { lappend inputs $port }
+        if {$direction in {output inout bidirect tristate}} { lappend outputs $port }
+    }
+    set names [dict create]
+    foreach {side ports} [list endpoint $inputs startpoint $outputs] {
+        set option [expr {$side eq "endpoint" ? "-from" : "-to"}]
+        foreach path_end [find_timing_paths $option $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [get_property $path_end $side]
+            if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
+            dict set names [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach name [dict keys $names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [string match "*lgcp*" [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        set arrival [eco_clock_arrival [get_pins $name/CLK] $clock]
+        if {$arrival ne ""} {
+            dict set registers $name $arrival
+        }
+    }
+    return $registers
+}
+
+# Return a dict with a clock's mean arrival over its registers, the number
+# of them, and its port registers with their arrivals; print the worst
+# The port registers are found by path search once and kept: the hold
+# repair of a round sets false paths to the outputs, after which the search
+# finds no half_clk port register.
+proc eco_port_skew {clock} {
+    global eco_port_register_names
+    set sinks [eco_clock_sinks $clock]
+    if {[dict size $sinks] == 0} {
+        error "no registers found on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+    if {![info exists eco_port_register_names($clock)]} {
+        set eco_port_register_names($clock) [dict keys [eco_port_registers $clock]]
+    }
+    set registers [dict create]
+    foreach name $eco_port_register_names($clock) {
+        set arrival [eco_clock_arrival [get_pins $name/CLK] $clock]
+        if {$arrival eq ""} {
+            error "no arrival of $clock at $name/CLK"
+        }
+        dict set registers $name $arrival
+    }
+    if {[dict size $registers] == 0} {
+        error "no port registers found on $clock"
+    }
+    set worst 0.0
+    set worst_name ""
+    dict for {name arrival} $registers {
+        if {abs($arrival - $mean) > $worst} {
+            set worst [expr {abs($arrival - $mean)}]
+            set worst_name $name
+        }
+    }
+    puts [format "ECO port skew: %s %d registers, mean %.3f ns, %d port registers, worst %.3f ns at %s" \
+        $clock [dict size $sinks] $mean [dict size $registers] $worst $worst_name]
+    return [dict create mean $mean count [dict size $sinks] registers $registers]
+}
+
+# Return the input pin of a clock cell that the pull may move: a buffer's A
+# or a clock gate's CLK, or "" for any other cell
+proc eco_clock_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_buf_*" $master]} {
+        return A
+    }
+    if {[string match "sg13g2_*lgcp_*" $master]} {
+        return CLK
+    }
+    return ""
+}
+
+# Find how to bring the registers on a clock net need ns earlier: a cell on
+# their clock path (a buffer or a clock gate, the deepest first) whose clock
+# input moves up to a net that drives it through buffers alone, skipping
+# them. The new net keeps at most 8 loads (the kit's fanout limit), and its
+# driver is a buf_8 or buf_16 within reach um of the cell. Return {inst pin net saving} or
+# an empty list, or {inst moved} where a cell on the path has moved already
+# (in the dict moved), which serves these registers too.
+proc eco_find_pull {clock net need reach moved} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    for {set depth 0} {$depth < 6} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[dict exists $moved [$inst getName]]} {
+            return [list $inst moved]
+        }
+        set pin [eco_clock_input $inst]
+        if {$pin eq ""} break
+        set input_net [[$inst findITerm $pin] getNet]
+        if {$input_net eq "NULL"} break
+        set start [eco_clock_arrival [get_pins [$inst getName]/$pin] $clock]
+        lassign [$inst getLocation] x y
+        set upper $input_net
+        for {set skip 1} {$skip <= 4} {incr skip} {
+            set upper_driver [$upper getFirstOutput]
+            if {$upper_driver eq "NULL"} break
+            set buffer [$upper_driver getInst]
+            if {![string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} break
+            set upper [[$buffer findITerm A] getNet]
+            if {$upper eq "NULL" || $start eq ""} break
+            set reached [eco_clock_arrival [get_pins [$buffer getName]/A] $clock]
+            if {$reached eq ""} break
+            set saving [expr {$start - $reached}]
+            set loads [llength [lsearch -all -inline -not [lmap iterm [$upper getITerms] {$iterm isOutputSignal}] 1]]
+            set top [$upper getFirstOutput]
+            if {$top eq "NULL"} break
+            lassign [[$top getInst] getLocation] top_x top_y
+            set distance [expr {(abs($x - $top_x) + abs($y - $top_y)) / double($units)}]
+            # A clock gate's weak output takes no more loads
+            set strong [string match "sg13g2_buf_\[18\]*" [[[$top getInst] getMaster] getName]]
+            if {$saving >= $need && $loads < 8 && $distance <= $reach && $strong} {
+                return [list $inst $pin $upper $saving]
+            }
+        }
+        set net $input_net
+    }
+    return {}
+}
+
+# Bring the port registers of each clock within limit ns of the clock's mean
+# as sign-off measures it. Late ones (below the clock gates of the return
+# domain or behind the ECOs' far-load buffers) are brought to target ns after
+# the mean by moving a cell of their clock path up past buffers
+# (eco_find_pull); early ones get delay cells up to target ns before it
+# (eco_lift_flops of flow/eco_receive.tcl). The moved pins' nets are listed in
+# ::eco_extra_nets, which the next route takes up. Return the number of
+# edits.
+proc eco_port_skew_repair {clocks limit target prefix} {
+    global eco_extra_nets
+    set edits 0
+    set block [ord::get_db_block]
+    set moved [dict create]
+    foreach clock $clocks {
+        worst_slack -max
+        set skew [eco_port_skew $clock]
+        set mean [dict get $skew mean]
+        set late [dict create]
+        set early {}
+        dict for {name arrival} [dict get $skew registers] {
+            if {$arrival > $mean + $limit} {
+                dict lappend late [[[$block findInst $name] findITerm CLK] getNet] $name
+            } elseif {$arrival < $mean - $limit} {
+                lappend early $name
+            }
+        }
+        dict for {net names} $late {
+            set latest [tcl::mathfunc::max {*}[lmap name $names {dict get $skew registers $name}]]
+            set need [expr {$latest - $mean - $target}]
+            set move [eco_find_pull $clock $net $need 400 $moved]
+            if {[llength $move] == 0} {
+                puts [format "ECO port skew: %s: %d late port registers on %s at %.3f ns, no move found for %.3f ns" \
+                    $clock [llength $names] [$net getName] $latest $need]
+                continue
+            }
+            lassign $move inst pin upper saving
+            # Registers on several leaves below one cell: the first move serves them all
+            if {$pin eq "moved"} {
+                puts "ECO port skew: $clock: [llength $names] late port registers on [$net getName] below [$inst getName], moved already"
+                continue
+            }
+            dict set moved [$inst getName] 1
+            set iterm [$inst findITerm $pin]
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $upper
+            lappend eco_extra_nets [$old getName] [$upper getName]
+            incr edits
+            puts [format "ECO port skew: %s: %d late port registers on %s at %.3f ns: %s/%s moved from %s to %s, %.3f ns earlier (%.3f needed)" \
+                $clock [llength $names] [$net getName] $latest [$inst getName] $pin [$old getName] [$upper getName] $saving $need]
+        }
+        if {[llength $early] > 0} {
+            incr edits [eco_lift_flops $early flop_arrival [expr {$mean - $target}] ${prefix}_[string map {_clk ""} $clock] "early port registers"]
+        }
+    }
+    return $edits
+}
+set ::eco_extra_nets {}
+
 # Repair slew, capacitance and fanout in func with a margin. scan_shift
 # (3,135 scan-enable pins) and the nets from test_mode are constant in every
 # mode, and repair leaves a constant net alone, so the test inputs are freed
@@ -339,6 +563,14 @@ proc eco_route_changed {before name} {
         }
     }
     set nets {}
+    foreach net_name $::eco_extra_nets {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            dict set nets $net_name $net
+        }
+    }
+    set ::eco_extra_nets {}
+    incr ::eco_changed [dict size $nets]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -355,7 +587,7 @@ proc eco_route_changed {before name} {
     }
     puts "ECO $name: [dict size $nets] nets to route again"
     global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_$name.rpt
-    if {[llength $changed] == 0} {
+    if {[dict size $nets] == 0} {
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         return 0
