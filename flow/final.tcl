@@ -1,7 +1,7 @@
 # Final database, GDS with seal ring and fill, and layout picture of amb_chip
 source flow/setup.tcl
 source flow/checks.tcl
-read_db $flow_dir/5_eco_read.odb
+read_db $flow_dir/5_eco_mend.odb
 
 # Check the routed database before writing it out
 check_placement -verbose

@@ -74,7 +74,7 @@ export THREADS INSERTION_LIMIT
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_eco_read.odb
+eco: $(FLOW_DIR)/5_eco_mend.odb
 final: $(FLOW_DIR)/6_final.gds
 final-reports: $(foreach mode,$(FINAL_MODES),$(FINAL_CORNERS:%=$(FLOW_REPORTS)/final_$(mode)_%_summary.txt))
 
@@ -137,8 +137,18 @@ $(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_r
 $(FLOW_DIR)/5_eco_read.odb: flow/eco_read.tcl flow/read_edge.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_hold.odb
 	$(call eco_step,ECO_FROM=5_eco_hold ECO_TO=5_eco_read,flow/eco_read.tcl,eco_read)
 
+# Hold of every mode at each corner alone on the finished database, since
+# each stage's edits and routes move the paths of the modes before it
+$(FLOW_DIR)/5_eco_mend.odb: flow/eco_mend.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_read.odb
+	$(call eco_step,ECO_MODE=func ECO_CORNERS=slow ECO_FROM=5_eco_read ECO_TO=5_eco_mend_1,flow/eco_mend.tcl,eco_mend_func_slow)
+	$(call eco_step,ECO_MODE=func ECO_CORNERS=fast ECO_FROM=5_eco_mend_1 ECO_TO=5_eco_mend_2,flow/eco_mend.tcl,eco_mend_func_fast)
+	$(call eco_step,ECO_MODE=bist ECO_CORNERS=slow ECO_FROM=5_eco_mend_2 ECO_TO=5_eco_mend_3,flow/eco_mend.tcl,eco_mend_bist_slow)
+	$(call eco_step,ECO_MODE=bist ECO_CORNERS=fast ECO_FROM=5_eco_mend_3 ECO_TO=5_eco_mend_4,flow/eco_mend.tcl,eco_mend_bist_fast)
+	$(call eco_step,ECO_MODE=shift ECO_CORNERS=slow ECO_FROM=5_eco_mend_4 ECO_TO=5_eco_mend_5,flow/eco_mend.tcl,eco_mend_shift_slow)
+	$(call eco_step,ECO_MODE=shift ECO_CORNERS=fast ECO_FROM=5_eco_mend_5 ECO_TO=5_eco_mend,flow/eco_mend.tcl,eco_mend_shift_fast)
+
 # The final stage's picture is also the README's
-$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_read.odb
+$(FLOW_DIR)/6_final.gds: flow/final.tcl flow/stream.py flow/fill.py flow/layout_image.py flow/setup.tcl $(FLOW_DIR)/5_eco_mend.odb
 	$(PIN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
 	cp $(FLOW_DIR)/reports/final.png doc/layout_final.png
 
