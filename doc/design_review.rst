@@ -510,8 +510,36 @@ commit and, for comparison, on commit ``deb11f0`` before the change.
      - each root gate takes its row's orientation, and the tree and final
        stages fail on any cell that does not suit its row
        (``check_row_orientation``, seen to fail on that run's tree database)
-     - the tree stage of the same placement (no cell off, 8 before); a
-       full run is still to come
+     - the tree stage of the same placement (no cell off, 8 before); the
+       full runs ``release_8``, ``release_9`` and ``release_10``: grid,
+       routing, ir, drc (0 markers) and lvs pass
+   * - S6
+     - Found by the full run ``release_7``: port skew of ``half_clk``
+       0.513 ns and of ``dram_rclk`` 0.533 ns at the slow corner, against
+       0.5 ns. Sign-off takes the mean over all of a clock's registers, and
+       the ECOs' port steps had taken the mean of the port registers alone.
+       Five ``dram_io`` pin registers stood behind two far-load buffers of
+       the ECOs, and the read-data capture registers below the capture
+       gate's own leaf and two levels of buffers
+     - serious
+     - the receive ECO stage measures port skew as sign-off does and moves
+       a late group's buffer or clock gate up past buffers
+       (``eco_port_skew_repair``)
+     - ``skew_trial`` on run ``release_7``'s database and the full runs
+       ``release_9`` and ``release_10``: 0.347 and 0.266 ns
+       (runs/final_8.rst)
+   * - S7
+     - Found by the full run ``release_8``: hold in shift at the slow corner
+       -0.0004 ns from ``sb_rx_data[1]`` into ``u_sb_rx/_686_``. The shift
+       stage left +0.066 ns, and the later functional stages routed the net
+       of its hold cell again (0.105 to 0.090 pF)
+     - minor
+     - on main after release 1.1, a last stage (``flow/eco_mend.tcl``)
+       times every mode at each corner alone and mends hold under 0.03 ns
+     - the stage on run ``release_8``'s read-stage database (six delay
+       cells, +0.031 ns) and the full run ``release_11`` of main (two delay
+       cells, SIGNOFF OPEN, worst hold +0.031 ns). Release 1.1 (run
+       ``release_10``) meets hold everywhere without it, worst +0.016 ns
 
 These cases were worked through and hold. Insertion at the slow corner is
 2.147 to 3.179 ns on rising sinks and 1.962 to 2.212 ns on the falling-edge

@@ -11,10 +11,10 @@ and what the hand-off contains. Pins and registers are specified in
 with its edge, clock and budget is listed in *Fling-AMB pin list*.
 
 The chip is not signed off. The figures below are those of run
-``release_4``, the layout of release 1.0.1. Every register path meets setup
-and hold in every mode at every corner (worst setup +0.0095 ns and worst
-hold +0.024 ns, both at the slow corner), and the misses that still stand
-are listed under *Open items*.
+``release_10``, the layout of release 1.1, unless a row names another run.
+Every register path meets setup and hold in every mode at every corner
+(worst setup +0.325 ns and worst hold +0.016 ns, both at the slow corner),
+and the misses that still stand are listed under *Open items*.
 
 Hand-off views
 --------------
@@ -176,7 +176,7 @@ trip.
 
 Note that every bidirectional pad of the kit is characterized to 10 pF, and
 the ``dram_dq`` pad pin carries up to 10.39 pF with its own capacitance and
-wire (run ``release_4``).
+wire (runs ``release_4`` and ``release_10``).
 Keep the board load of ``dram_dq`` at or below the 10 pF of the model.
 
 Clocks along the chain
@@ -340,20 +340,20 @@ no traffic in scan.
      - ``nb_rx_data[3:0]``
      - ``sb_tx_data[3:0]``
 
-The chains hold 370 or 371 flops each. In shift every input is timed 1.0 to
+The chains hold 368 or 369 flops each, 2,950 in all. In shift every input is timed 1.0 to
 10.0 ns and every output -1.0 to 10.0 ns against ``scan_clk``. To leave scan,
 drive ``rst_n`` low, clear ``test_mode`` and release ``rst_n``.
 
 Power and IR drop
 -----------------
 
-The table gives run ``release_4`` at the typical corner on the final netlist
-with extracted parasitics, from the testbench's workload runs. Core power is
-that of ``make power-budget``: cells, macros and the input pads' drive of
-core nets, with the pad cells left out. The static IR drop of each rail is
-that of ``make workload-ir``, with 1.25 times the power of the cells and
-macros (5.07, 7.27 and 11.95 mW) on the core grid. The SRAM power comes from
-the macro's typical Liberty view only, so the figures are estimates.
+The table gives run ``release_10`` at the typical corner on the final
+netlist with extracted parasitics, from the testbench's workload runs. Core
+power is that of ``make power-budget``: cells, macros and the input pads'
+drive of core nets, with the pad cells left out. The static IR drop of each
+rail is that of ``make workload-ir``, with 1.25 times the power of the cells
+and macros (3.34, 5.07 and 8.90 mW) on the core grid. The SRAM power comes
+from the macro's typical Liberty view only, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -363,31 +363,32 @@ the macro's typical Liberty view only, so the figures are estimates.
      - ratio to full load (limit)
      - IR drop at 1.25 times, ``VDD`` and ``VSS`` (limit 2%)
    * - full load (``workload``, a read return in every northbound frame)
-     - 12.01 mW
+     - 8.95 mW
      - 100%
-     - 0.229% and 0.318%
+     - 0.282% and 0.348%
    * - one read frame in four (``quarter``)
-     - 7.32 mW
-     - 61.0% (45%)
-     - 0.193% and 0.220%
+     - 5.12 mW
+     - 57.2% (45%)
+     - 0.200% and 0.144%
    * - idle (``idle``, idle frames both ways, refresh running)
-     - 5.13 mW
-     - 42.7% (20%)
-     - 0.181% and 0.206%
+     - 3.39 mW
+     - 37.9% (20%)
+     - 0.190% and 0.139%
    * - scan shift, every chain flushed
-     - 12.8 mW
+     - 9.96 mW
      -
-     - 0.121% and 0.128% at its own power
+     - 0.136% and 0.113% at its own power
 
-Sign-off's own IR check gives 0.094% (1.13 mV) on ``VDD`` at the workload's
-power. Its method spreads the power over the grid, while ``make
+Release 1.0.1 (run ``release_4``) drew 12.01, 7.32 and 5.13 mW, 61.0% and
+42.7%. Sign-off's own IR check gives 0.078% (0.934 mV) on ``VDD`` at the
+workload's power. Its method spreads the power over the grid, while ``make
 workload-ir`` puts each instance's power on its own pins, so the two differ;
 both are far under the limit.
 
 Open items
 ----------
 
-These misses stand after run ``release_4``, each with its figure. Every
+These misses stand after run ``release_10``, each with its figure. Every
 other item of sign-off passes, and ``signoff/pending`` lists each open item
 with its cause.
 
@@ -395,20 +396,20 @@ with its cause.
    :header-rows: 1
 
    * - item
-     - figure, run ``release_4``
+     - figure, run ``release_10``
      - cause
    * - read-data setup under the sign-off's port model
-     - up to -4.24 ns on the eight ``dram_dq`` inputs at the slow corner
-       (31.44 ns in all), up to -0.064 ns on two of them at the typical
-       corner
+     - up to -4.62 ns on the eight ``dram_dq`` inputs at the slow corner
+       (36.04 ns in all), up to -0.312 ns at the typical corner (2.00 ns
+       in all)
      - the model drives the read data from a ``sg13g2_buf_8`` into the write
        direction's 10 pF after the 8.0 ns that already contain the board.
-       With the SDRAM's own edge the read path meets setup by 4.54 ns and
-       hold by 0.259 ns at the slow corner (5.81 and 0.668 ns at the fast)
+       With the SDRAM's own edge the read path meets setup by 4.181 ns and
+       hold by 0.393 ns at the slow corner (5.618 and 0.777 ns at the fast)
    * - pad loads
      - 10.36 to 10.39 pF on the ``dram_dq`` pad pins against the pads'
        10 pF tables
      - the SDRAM's 10 pF with the pad's own capacitance and wire
    * - idle and quarter-load power
-     - 42.7% and 61.0% of full load (limits 20% and 45%)
+     - 37.9% and 57.2% of full load (limits 20% and 45%)
      - the logic that must run at idle, and the clock tree

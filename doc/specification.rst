@@ -1642,6 +1642,12 @@ receive-clock ECO stage adds delay cells on the receive port registers'
 and the samplers' clocks, which run at idle. The limit is then 1.31 mW,
 and the receive units alone draw 0.52 mW of it at idle.
 
+On the final netlist of run ``release_10``, the layout of release 1.1
+(runs/final_8.rst), it draws 3.392, 5.120 and 8.948 mW, idle 37.9% and
+quarter load 57.2%, with an access increment of 0.311. The limit is then
+1.30 mW; the receive units draw 0.52 mW of it at idle, and the ungated
+root trees 1.04 mW.
+
 Protocol models
 ---------------
 

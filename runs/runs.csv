@@ -25,3 +25,7 @@ trial_recovery,60f1921 (tree stage),cts,-2.682,-65.244,-1.265,,,1991282,
 release_5,659c14c,global route gate,-0.922,-67.476,-0.902,0,,1991282,
 release_6,60f1921,eco (stopped in the half_clk hold stage; GRT-0116),-2.139,-54.362,0.051,,0,1991282,
 release_7,d2ea470,signoff (SIGNOFF FAIL: root gates flipped; port skew of half_clk and dram_rclk),-4.741,-36.51,0.047,0,585,1991282,19694
+release_8,9cfbfa1,signoff (SIGNOFF FAIL: hold in shift -0.0004 ns at u_sb_rx/_686_; port skew of half_clk and dram_rclk as listed),-4.696,-36.54,-0.0004,0,0,1991282,19618
+release_9,23d00a1,signoff (SIGNOFF FAIL: only the four port-skew rows of the pending list with nothing under them),-4.604,-35.96,0.024,0,0,1991282,19609
+release_10,2e15a68,signoff (SIGNOFF OPEN: release 1.1; only the dram_dq tool rows and pad loads open),-4.617,-36.04,0.016,0,0,1991282,19607
+release_11,4b3ab76,signoff (SIGNOFF OPEN: main after release 1.1 with the last hold stage; same open items),-4.604,-35.96,0.031,0,0,1991282,19611

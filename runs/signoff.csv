@@ -8,16 +8,16 @@ amb_chip,bench_quarter_end_ns,129293
 amb_chip,bench_quarter_start_ns,108355
 amb_chip,bench_read_return_cycles,24
 amb_chip,bench_sb_pass_cycles,6.94
-amb_chip,cell_area_um2,415429
+amb_chip,cell_area_um2,383546
 amb_chip,core_area_um2,1.99128e+06
 amb_chip,die_area_um2,1.05625e+07
-amb_chip,excepted_endpoints,1484
+amb_chip,excepted_endpoints,1488
 amb_chip,exceptions,22
-amb_chip,hold_slack_ns,0.024249
+amb_chip,hold_slack_ns,0.015622
 amb_chip,max_delays_ns,7.27
 amb_chip,period_ns,7.27
-amb_chip,power_mw,38.4597
-amb_chip,setup_slack_ns,-4.23917
-amb_chip,synth_cells,13577
-amb_chip,timed_endpoints,25746
-amb_chip,wire_length_um,1.73682e+06
+amb_chip,power_mw,35.8271
+amb_chip,setup_slack_ns,-4.61656
+amb_chip,synth_cells,13630
+amb_chip,timed_endpoints,25614
+amb_chip,wire_length_um,1.6793e+06
