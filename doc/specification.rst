@@ -1176,14 +1176,14 @@ the input window and the start decision falls at its latest.
      - 8.9
    * - output, from the ``half_clk`` edge at the ``ref_clk`` pad to the data
        pins: clock pad, clock tree, clock to Q and output pad into 5 pF
-       (7.25 ns northbound, run ``release_2``)
-     - 1.00
+       (7.40 ns northbound, run ``release_10``)
+     - 1.02
    * - receive clock at the capture flops later than the core clock at the
-       synchronizers, counted whole (northbound, run ``release_2``: the
-       synchronizers are clocked 0.05 ns after the capture flops)
+       synchronizers, counted whole (northbound, run ``release_10``: the
+       synchronizers are clocked 0.36 ns after the capture flops)
      - 0
    * - total
-     - 9.9
+     - 9.92
 
 The start decision can fall anywhere in a window of one UI, so the RTL figure
 lies between 6.9 and 8.9 cycles and keeps its value until the next training.
@@ -1220,26 +1220,29 @@ edge sets when a UI enters the chip.
      - margin to 10
    * - southbound
      - 6.94
-     - 0.99
-     - 1
-     - 8.93
-     - 1.07
+     - 0.98
+     - 0
+     - 7.92
+     - 2.08
    * - northbound
      - 8.03
-     - 1.00
+     - 1.02
      - 0
-     - 9.03
-     - 0.97
+     - 9.05
+     - 0.95
 
 The figures are in core cycles. They come from the final database of run
-``release_2`` (runs/final_3.rst), timed on its extracted wires, and from the
-``workload`` run of the testbench. Southbound still counts a whole receive
-cycle, because after routing its earliest receive-sampling flop is clocked
-at 1.79 ns and its capture flops at 1.89 ns; it has 1.07 cycles to spare. A
-training whose start decision falls late in its window gives up to 8.9
-cycles in the testbench, and the chip then takes 9.9 cycles northbound by the
-table above. Run ``release``, before the receive-sampling delay, gave 10.05
-cycles northbound.
+``release_10``, the layout of release 1.1 (runs/final_8.rst), timed on its
+extracted wires, and from the ``workload`` run of the testbench. The
+receive ECO stage clocks the receive-sampling flops after the capture
+flops in both directions: southbound at 2.24 ns against 1.92 ns,
+northbound at 2.74 against 2.38 ns, so neither counts a whole receive
+cycle (run ``release_2`` counted one southbound, with the sampling flops at
+1.79 ns and the capture flops at 1.89 ns). A training whose start decision
+falls late in its window gives up to 8.9 cycles in the testbench, and the
+chip then takes 9.92 cycles northbound by the table above. Run
+``release``, before the receive-sampling delay, gave 10.05 cycles
+northbound.
 
 Sizes and margins
 -----------------
