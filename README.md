@@ -56,7 +56,8 @@ cells in shift at the slow corner and none in func or bist, hold is met
 everywhere with +0.031 ns at worst (shift, slow corner), and every other
 figure is within a few picoseconds and microwatts of release 1.1's (idle
 3.392, quarter 5.121 and full load 8.950 mW; runs/final_8.rst). Main's
-flow is that of run `release_11`; the hand-off is release 1.1.
+flow is that of run `release_11`, recorded as release 1.1.1, which is the
+hand-off.
 
 Release 1.1, run `release_10` at 2e15a68 (runs/final_8.rst; the trial
 tree in runs/power_recovery_trial.rst):
@@ -222,6 +223,7 @@ recorded in runs/final_5.rst.
 | 1.0 | a9e94ed | `release_2` | SIGNOFF OPEN | first full pass to GDS with seal ring and fill, with the hand-off views, the pin list and the integration notes |
 | 1.0.1 | c6fb715 | `release_4_repeat` | SIGNOFF OPEN | same RTL with every register path met, hold closed in shift, pass-through 9.01 cycles northbound |
 | 1.1 | 2e15a68 | `release_10` | SIGNOFF OPEN | the power-recovery clock structure (idle 37.9% and quarter load 57.2% of full load, against 42.7% and 61.0%), root gates in their rows' orientation, port skew held as sign-off measures it; the same open items as 1.0.1 |
+| 1.1.1 | 4b3ab76 | `release_11` | SIGNOFF OPEN | the RTL and constraints of 1.1 with the last hold stage (`flow/eco_mend.tcl`), which times every mode at each corner alone after the last edit: hold +0.031 ns at worst (shift, slow corner); the same open items as 1.1 |
 
 Git tags are not carried with the repository, so this table is the record
 of each release. A release is the layout and hand-off of its run of record:
