@@ -6,6 +6,10 @@ signal pin and register, and the outcome wherever two requests can meet on
 one address or resource. Frame formats, timing and behaviour are in
 *Fling-AMB specification*.
 
+The document describes release 1.2. Release 1.1, and release 1.1.1, which
+has the same RTL, differ from it only in the writes of the error counters
+and in the version field, as noted where they apply.
+
 Pins
 ----
 
@@ -239,7 +243,8 @@ registers. All registers take their reset values from the functional reset.
    * - 0x00
      - identity
      - read
-     - 2:0 ``module_id`` as sampled after reset, 15:8 version (0x01)
+     - 2:0 ``module_id`` as sampled after reset, 15:8 version (0x02 in
+       release 1.2, 0x01 in release 1.1 and earlier)
    * - 0x01
      - control
      - read, write
@@ -273,48 +278,48 @@ registers. All registers take their reset values from the functional reset.
        ``calibrated``, 4 ``drop_state``
    * - 0x08
      - idle CRC errors
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x09
      - command CRC errors
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x0A
      - write-data CRC errors
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x0B
      - configuration CRC errors
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x0C
      - unknown frames (CRC errors under headers ``0011`` to ``0111``, and
        good frames with those headers)
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x0D
      - tag mismatches
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x0E
      - queue-full drops
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x0F
      - second-read drops
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x10
      - read-not-ready frames, including releases that had already passed
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x11
      - busy slots
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
    * - 0x12
      - alignment errors, both directions
-     - read, write clears
+     - read, write clears or subtracts
      - 15:0 count (0)
 
 ``sb_trained`` and ``nb_trained`` are high while that direction's FIFO is
@@ -325,8 +330,52 @@ next core reset. ``calibrated`` is cleared by a return-path reset and set
 again by the calibration that follows. ``drop_state`` can rarely be read as
 one (*Fling-AMB specification*, Error handling and resynchronization).
 
-Counters saturate at 0xFFFF. A write of any value clears a counter, and a
-broadcast write clears it in every module.
+Error counter writes
+~~~~~~~~~~~~~~~~~~~~
+
+An error counter counts one for each event and stops at 0xFFFF. A
+configuration write to its address either clears it or subtracts a value
+from it, chosen by bit 16 of the write data. The value *v* is bits 15:0.
+Bits 31:17 are ignored, and so are bits 15:0 of a clear. A subtraction
+stops at zero, and a counter at 0xFFFF ignores it unless *v* is 0xFFFF, so
+that a saturated counter reads 0xFFFF until the host writes 0xFFFF back or
+clears it.
+An event in the cycle of either write is counted on top of the write's
+result. The table gives every result, with *c* the count before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit 16
+     - count before the write
+     - result
+     - result with an event in the same cycle
+   * - 0 (clear)
+     - any
+     - 0
+     - 1
+   * - 1 (subtract *v*)
+     - 0xFFFF, *v* other than 0xFFFF
+     - 0xFFFF
+     - 0xFFFF
+   * - 1
+     - 0xFFFF, *v* = 0xFFFF
+     - 0
+     - 1
+   * - 1
+     - *c* below 0xFFFF, *v* at most *c*
+     - *c* - *v*
+     - *c* - *v* + 1
+   * - 1
+     - *c* below 0xFFFF, *v* above *c*
+     - 0
+     - 1
+
+A broadcast write of either form acts in every module. In release 1.1
+every write to a counter clears it, whatever its data, and an event in the
+cycle of the write is lost. A write with bit 16 clear therefore has the
+same result in both releases apart from that event, and a broadcast clear
+works on a channel that holds both.
 
 Shared resources
 ----------------
@@ -428,7 +477,9 @@ order is free, wherever two requests can meet.
        while no read is outstanding
    * - error counter
      - configuration write and an event in one cycle
-     - the counter is cleared and the event is lost
+     - the event is counted on top of the write's result, whether the
+       write clears or subtracts (*Error counter writes*). In release 1.1
+       the counter is cleared and the event is lost
    * - SDRAM rank
      - refresh and an access of that rank
      - the refresh waits until every bank of the rank is free, and no new
