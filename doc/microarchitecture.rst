@@ -406,6 +406,23 @@ named after their counters (*Fling-AMB interface*, Registers). The status
 inputs are ``sb_trained``, ``nb_trained``, ``sdram_ready``, ``calibrated`` and
 ``drop_state``.
 
+The eleven counters share one 16-bit saturating subtractor, because only one
+address is written per cycle. Its operand is the counter that
+``config_address`` selects (the address less 0x08), and it takes
+``config_data[15:0]`` from it. With ``config_data[16]`` low the result is 0.
+Otherwise it is the difference, held at 0 on a borrow and at 0xFFFF when the
+operand is 0xFFFF and the value is not. On ``config_write`` the addressed
+counter loads that result, plus one if its own event is high in the cycle
+and the result is below 0xFFFF. Without a write a counter counts its event
+up to 0xFFFF as before. The subtractor is combinational, so no register is
+added, and the counters stay behind ``u_register_gate``, which opens for a
+configuration write and for an error event.
+
+The version field of the identity register is a constant of the read
+multiplexer. It reaches the payload register of ``nb_framer`` when a
+configuration answer is built, so a change of the version changes registers
+outside ``config_regs`` too.
+
 Wrappers
 --------
 

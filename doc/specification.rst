@@ -276,8 +276,8 @@ completion flags and the release list are not reset, because a burst started
 before the packet would otherwise mark a newer read with the same entry
 complete.
 
-Errors are counted by kind in saturating 16-bit counters (*Fling-AMB
-interface*, Registers). The status register has a ``drop_state`` bit, but a
+Errors are counted by kind in saturating 16-bit counters (*Error
+counters*, below). The status register has a ``drop_state`` bit, but a
 status read that arrives in the drop state is discarded like any other
 configuration frame. You can see the bit set only when the drop state begins
 between the decoding of a status read and the building of its answer, so it
@@ -307,6 +307,30 @@ copies sent before the last resynchronization are still checked against the
 expected data, but they confirm nothing. Replaying only the unconfirmed
 accesses can put an older write to an address after a newer one (*Protocol
 models*, C7).
+
+Error counters
+~~~~~~~~~~~~~~
+
+Each of the eleven error counters counts one for each event of its kind and
+stops at 0xFFFF. The host reads a counter, adds the reading to its own total
+and writes the reading back with bit 16 of the data set. That write
+subtracts the value, stopping at zero, so every event after the register was
+sampled for the answer stays counted. A counter at 0xFFFF ignores the
+subtraction unless the value is 0xFFFF, because a write-back of an older
+reading would otherwise leave a small count that hides the saturation. A
+write with bit 16 clear clears the counter. An event in the cycle of either
+write counts, and a broadcast write acts in every module. The results are
+given in *Fling-AMB interface*, Error counter writes.
+
+The subtraction is new in release 1.2. In release 1.1 every write clears
+the counter and an event in the cycle of the write is lost, so the events
+between the host's read and its clear are lost too. The version field of
+the identity register tells the two releases apart.
+
+Note that a configuration write has no answer. A module in the drop state
+discards a write-back like any other configuration frame, and it answers no
+read until the next resynchronization, so a read of that module answered
+after the write-back shows that the write-back was taken.
 
 Host contract
 -------------
