@@ -574,3 +574,96 @@ passes all 12 runs, ``bist``, ``retrain``, ``return_clock`` and
 ``core_reset`` included. Note that the constraints time ``repeat_clk`` as
 ``core_clk``, which is pessimistic for setup and adds same-edge hold checks
 against ``half_clk``, none of which failed.
+
+Review of the functional ECO
+----------------------------
+
+After release 1.1 the plan added a late change of the error counters, so
+that no event is lost between the host's read of a counter and its clear
+(*Fling-AMB specification*, Error counters). The change is made as an ECO
+on the layout of release 1.1.1, whose RTL, constraints and testbench stay
+frozen, and becomes release 1.2. It was reviewed against the interface, the
+RTL, the run records and the sign-off rules for ECOs. Testbench runs in this
+table are those of ``make eco1-bench``, on the copy of the RTL and testbench
+that ``eco/`` patches, and ``make eco1-bench-locked`` runs the frozen
+testbench on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The host reads 0xFFF0, 32 alignment errors follow, and the counter
+       stops at 0xFFFF after 15 of them. A write-back of 0xFFF0 leaves
+       0x000F, which is wrong and no longer shows that the counter
+       saturated
+     - serious
+     - a counter at 0xFFFF ignores a subtraction unless the value written
+       is 0xFFFF
+     - ``counters`` (a read near 0xFFFF, events past saturation, the
+       write-back, and a read of 0xFFFF), and ``make eco1-bench-locked``
+       with each check that it fails listed
+   * - E2
+     - The interface had a write of any value clear a counter, and the
+       frozen testbench's ``errors`` run and others clear with 0. Under subtraction alone such
+       a write changes nothing, a host that adds each reading to its totals
+       counts every event again, and a broadcast clear of a channel with
+       both releases clears only the modules of release 1.1
+     - serious
+     - bit 16 of the write data selects the subtraction. With bit 16 clear
+       a write clears as before
+     - ``counters`` (both forms, unicast and broadcast, each with an event
+       in the write's cycle), and ``make eco1-bench-locked`` with each check
+       that it fails listed
+   * - E3
+     - Flops carry synthesis numbers within each module
+       (``u_deframer/_723_``), and the subtractor renumbers ``config_regs``,
+       so registers paired by instance name put cones on the wrong flops.
+       The version field is a constant of the read multiplexer and reaches
+       the framer's payload registers of a configuration answer, so a patch
+       of ``config_regs`` alone fails equivalence there
+     - serious
+     - the changed registers are found by comparing each register's next
+       state between the base's synthesized netlist and the new one, paired
+       by output net. They must be exactly the 176 counter bits and the
+       payload bits of the version field
+     - the ECO stage's comparison (``flow/eco_diff.py``), which stops unless
+       the changed registers are exactly that set, and ``equiv`` against the
+       resynthesized netlist in the ECO's sign-off configuration
+   * - E4
+     - The configuration data and address nets also feed port A of the
+       write-data macros, so new loads reroute them end to end, and the
+       router moves neighbours and clock wires, which the ``clock_tree``
+       item does not compare. The base meets hold by +0.031 ns, and in run
+       ``release_8`` one rerouted net turned +0.066 ns into -0.0004 ns
+     - serious
+     - after its route the ECO stage times every endpoint in every mode at
+       each corner alone with extracted parasitics, runs the base's last
+       hold stage over all of them, and repairs setup, slew and port skew
+       wherever they moved. The bound on cells added counts those cells
+     - the ECO stage's timing of every mode at each corner, with the last
+       hold stage (``flow/eco_mend.tcl``), and the ECO's sign-off in every
+       mode and corner
+   * - E5
+     - Runs ``release_9`` and ``release_10`` of one commit split in the
+       BIST hold stage's first detailed-routing pass. An ECO whose names or
+       bounds are copied from run ``release_11`` can match nothing on the
+       base that its own run builds, and release 1.2 would not be release
+       1.1.1 with the change
+     - serious
+     - the ECO applies to the base that the same ``make signoff`` builds,
+       and every name that it needs (changed registers, removed gates) is
+       computed from that base by script. The README names the base run of
+       each ECO release, and the flow records a checksum of each stage's
+       database
+     - the stage checksums that every full run records, compared between
+       runs, and the ECO's ``[frozen]`` comparison against its own base
+
+These cases were worked through and hold. One write address is decoded per
+cycle, so one subtractor serves every counter. No flop is added, so the scan
+chains and the clock tree cells stay as they are. The counters' clock gate
+opens for an event and for a write, so a write-back is clocked like a clear.
