@@ -294,6 +294,48 @@ command that finds the queue full, or a second read in one command frame, is
 dropped and counted. The full list of rules, with those on banks, write data
 and configuration reads, is in *Fling-AMB specification*, Host contract.
 
+Error counters
+--------------
+
+Release 1.2 changes how a write acts on the eleven error counters
+(*Fling-AMB interface*, Error counter writes), so that you can keep exact
+totals without losing the events between a read and its clear. It is an
+ECO on the layout of release 1.1.1, which is release 1.1 with a last hold
+stage and the same RTL, and the pins, pads and board model are unchanged.
+
+To tell the chips apart, read the identity register (address 0x00) of each
+module. Its bits 15:8 read 0x02 on release 1.2 and 0x01 on every earlier
+release. A channel can hold modules of both.
+
+To collect a counter on release 1.2:
+
+1. Read the counter with a configuration read to its module.
+2. Add the reading *r* to your total for that counter.
+3. Write *r* back to the same address of the same module with bit 16 set
+   (data 0x10000 + *r*).
+
+The counter is sampled when the answer frame is built, and the write-back
+subtracts only *r*, so every later event stays in the counter for the next
+read. A reading of 0xFFFF means that the counter saturated and events were
+lost, and its write-back of 0xFFFF returns it to zero. If the counter
+saturates between your read and your write-back, it ignores the write-back
+and reads 0xFFFF next time.
+
+On release 1.1 bit 16 is ignored and every write clears, so the same steps
+work there but lose the events between the read and the write-back. To
+clear the counters of every module, on both releases, send a broadcast
+write with bit 16 clear. Do not broadcast a write-back, because it subtracts
+the same value from the counter of every module.
+
+Note that a configuration write has no answer. A module in the drop state
+discards it, and stays in the drop state until the next resynchronization,
+so the next read of that module that is answered shows that the write-back
+was taken. If a resynchronization comes first, you cannot tell whether it
+was, and if it was not, the next reading counts *r* a second time. Never
+send a write-back again after a resynchronization, because a second
+subtraction removes events that came after the first. Read the counter
+again instead.
+
 Test modes
 ----------
 
