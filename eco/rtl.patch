@@ -1,0 +1,69 @@
+--- a/rtl/config_regs.sv
++++ b/rtl/config_regs.sv
+@@ -59,12 +59,19 @@
+   localparam logic [7:0] ADDRESS_STATUS = 8'h06;
+   localparam logic [7:0] ADDRESS_COUNTERS = 8'h08;
+   localparam int         COUNTERS = 11;
+-  localparam logic [7:0] VERSION = 8'h01;
++  localparam logic [7:0] VERSION = 8'h02;
+ 
+   logic                  module_sampled;
+   logic [10:0]           events;
+   logic [15:0]           counter [COUNTERS];
+   logic [7:0]            counter_offset;
++  logic [7:0]            write_offset;
++  logic [15:0]           write_count;
++  logic [15:0]           write_value;
++  logic                  write_borrow;
++  logic [15:0]           write_difference;
++  logic [15:0]           write_result;
++  logic [15:0]           write_result_next;
+   logic                  register_clk;
+   logic                  register_enable;
+ 
+@@ -134,12 +141,34 @@
+     end
+   end
+ 
+-  // Count error events up to saturation. A write clears a counter and wins
+-  // over an event in the same cycle.
++  // Count error events up to saturation
+   assign events = {alignment_error, busy_slot, read_not_ready, second_read_drop,
+                    queue_full_drop, tag_mismatch, unknown_frame, config_crc_error,
+                    write_data_crc_error, command_crc_error, idle_crc_error};
+ 
++  // Subtract the written value from the addressed counter, down to zero.
++  // A saturated counter keeps 0xFFFF unless the host writes 0xFFFF back, so
++  // that a write-back of an older reading cannot hide the saturation.
++  assign write_offset = config_address - ADDRESS_COUNTERS;
++  assign write_count = counter[write_offset[3:0]];
++  assign write_value = config_data[15:0];
++  assign {write_borrow, write_difference} = {1'b0, write_count} - {1'b0, write_value};
++
++  always_comb begin
++    if (!config_data[16]) begin
++      write_result = '0;
++    end else if (write_count == 16'hffff && write_value != 16'hffff) begin
++      write_result = 16'hffff;
++    end else if (write_borrow) begin
++      write_result = '0;
++    end else begin
++      write_result = write_difference;
++    end
++  end
++
++  // Count an event in the cycle of a write on top of the write's result
++  assign write_result_next = (write_result == 16'hffff) ? write_result : write_result + 16'd1;
++
+   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+     logic [15:0] count;
+ 
+@@ -147,7 +176,7 @@
+       if (!rst_n) begin
+         count <= '0;
+       end else if (config_write && config_address == ADDRESS_COUNTERS + 8'(i)) begin
+-        count <= '0;
++        count <= events[i] ? write_result_next : write_result;
+       end else if (events[i] && count != 16'hffff) begin
+         count <= count + 16'd1;
+       end
