@@ -18,6 +18,7 @@ all: place
 -include flow/power/ir.mk
 -include flow/views.mk
 -include tests/idle_clocks/idle_clocks.mk
+-include flow/eco1.mk
 
 # sign-off groups that need only the sources
 signoff-function:

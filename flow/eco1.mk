@@ -1,0 +1,80 @@
+# Functional ECO 1 on the final database of the base: error counters that lose no event
+
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco1-sources eco1-synth
+
+eco1-sources: $(ECO1_SRC)/.patched
+
+# Copy the frozen sources and apply every patch of eco/ to the copy
+$(ECO1_SRC)/.patched: $(ECO1_PATCHES) design.json flow/rtl_files.f $(wildcard rtl/*.sv tb/* model/*.sv)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/flow
+	cp -r rtl tb model constraints design.json $(ECO1_SRC)/
+	cp flow/rtl_files.f $(ECO1_SRC)/flow/
+	for patch in $(ECO1_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco1-synth: $(ECO1_DIR)/synth/1_synth.v
+
+# Synthesize the patched copy with the base's script and settings
+$(ECO1_DIR)/synth/1_synth.v: flow/synth.tcl $(ECO1_SRC)/.patched
+	mkdir -p $(ECO1_DIR)/synth/reports
+	cd $(ECO1_SRC) && FLOW_DIR=$(abspath $(ECO1_DIR)/synth) $(YOSYS) -c $(abspath flow/synth.tcl) \
+	    > $(abspath $(ECO1_DIR)/synth/synth.log) 2>&1 || (tail -20 $(ECO1_DIR)/synth/synth.log; exit 1)
+	cat $(ECO1_DIR)/synth/reports/synth_stat.txt
+
+-include flow/eco1_bench.mk
+-include flow/eco1_stage.mk
+
+# Sign-off of the ECO and the project's checks on its final database
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_SIGNOFF := $(ECO1_DIR)/signoff
+ECO1_SPEF := $(ECO1_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+ECO1_TB_FILES := $(ECO1_SRC)/tb/sram_2p_model.sv $(ECO1_SRC)/model/amb_model_pkg.sv \
+	$(ECO1_SRC)/tb/sdram_model.sv $(ECO1_SRC)/tb/amb_tb.sv
+
+.PHONY: eco1-signoff eco1-checks eco1-views signoff-eco1
+
+eco1-signoff: eco1-stage
+	signoff run signoff/amb_chip_eco1.toml --out $(ECO1_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Each check reads the ECO's database, the base's scan chain reports and the
+# patched bench, and writes to a folder of its own under build/eco1
+eco1-checks:
+	status=0; \
+	INSERTION_DB=$(ECO1_FLOW)/6_final.odb $(PIN) $(OPENROAD) flow/insertion.tcl || status=1; \
+	$(MAKE) check-utilization check-pass-latency check-four-state check-read-path CHECKS_DIR=$(ECO1_DIR)/checks \
+	    UTILIZATION_DB=$(ECO1_FLOW)/6_final.odb PASS_DB=$(ECO1_FLOW)/6_final.odb \
+	    PASS_BENCH_LOG=$(ECO1_DIR)/tb/logs/workload.log FOUR_STATE_NETLIST=$(ECO1_FLOW)/6_final.v \
+	    READ_PATH_ODB=$(ECO1_FLOW)/6_final.odb READ_PATH_DIR=$(ECO1_DIR)/checks || status=1; \
+	$(MAKE) scan-flush SCAN_FLUSH_ODB=$(ECO1_FLOW)/6_final.odb SCAN_FLUSH_DIR=$(ECO1_DIR)/scan/flush || status=1; \
+	$(MAKE) scan-ir SCAN_IR_FLOW=$(FLOW_DIR) SCAN_IR_ODB=$(ECO1_FLOW)/6_final.odb SCAN_IR_DIR=$(ECO1_DIR)/scan_ir \
+	    SCAN_IR_SPEF=$(ECO1_SPEF) || status=1; \
+	for target in power-budget workload-ir power-breakdown; do \
+	    $(MAKE) $$target POWER_ODB=$(ECO1_FLOW)/6_final.odb POWER_DIR=$(ECO1_DIR)/power_final \
+	        POWER_SPEF=$(ECO1_SPEF) TB_FILES="$(ECO1_TB_FILES)" || status=1; \
+	done; \
+	exit $$status
+
+# The hand-off views and pin list of the ECO's database. The final GDS is
+# taken as it is (-o), because the base's stage rules would otherwise try to
+# rebuild it in the ECO's folder.
+eco1-views:
+	rm -rf $(ECO1_DIR)/views
+	$(MAKE) views FLOW_DIR=$(ECO1_FLOW) VIEWS_DIR=$(ECO1_DIR)/views -o $(ECO1_FLOW)/6_final.gds
+
+# The base as make signoff builds it, then the ECO on that base, its
+# sign-off and the project's checks; every step runs, and the target fails
+# if any of them failed
+signoff-eco1:
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) -k eco1-bench eco1-bench-locked eco1-checks eco1-views || status=1; \
+	exit $$status
