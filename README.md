@@ -69,7 +69,7 @@ tree in runs/power_recovery_trial.rst):
 | pass-through with pad and clock delays from timing | 10 core cycles | 7.92 southbound, 9.05 northbound at the testbench's start phase; 9.92 northbound at the worst start phase (8.9 cycles of RTL and the 7.40 ns output; *Fling-AMB specification*, Pass-through latency) | `make check-pass-latency`, `release_10`, 2e15a68 |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.2% lines, 98.6% branches; 28 of 30 and 20 of 20 | `release_10`, 2e15a68 |
 | gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24, `modes` and memory BIST included | `release_10`, 2e15a68 |
-| clocks that must stop at idle | no edge in the idle window | none runs; the scheduler gate 390 edges for 270 refresh ticks and 8 refreshes | `make check-idle-clocks`, 60f1921 |
+| clocks that must stop at idle | no edge in the idle window | none runs; the scheduler gate 390 edges for 270 refresh ticks and 8 refreshes | `make check-idle-clocks` on the locked RTL of releases 1.1 and 1.1.1 (unchanged since 60f1921), run again at 159a04a |
 | setup slack, every mode, slow and typical corner | 0 | every register path met (worst +0.325 ns at the slow corner); the eight `dram_dq` read inputs miss by up to 4.62 ns at the slow corner and 0.312 ns at the typical corner under the tool's port model (`tool:`); +4.181 ns with the SDRAM's own edge (`make check-read-path`) | `release_10`, 2e15a68 |
 | hold slack, every mode and corner | 0 | met everywhere: worst +0.016 ns (shift, slow corner), +0.043 ns at the fast corner; read data +0.393 ns with the SDRAM's edge | `release_10`, 2e15a68 |
 | recovery, removal, gating, pulse width | 0 | met in every mode and corner | `release_10`, 2e15a68 |
