@@ -29,6 +29,20 @@ $(ECO1_DIR)/synth/1_synth.v: flow/synth.tcl $(ECO1_SRC)/.patched
 	    > $(abspath $(ECO1_DIR)/synth/synth.log) 2>&1 || (tail -20 $(ECO1_DIR)/synth/synth.log; exit 1)
 	cat $(ECO1_DIR)/synth/reports/synth_stat.txt
 
+# Compare every register's next state of the two netlists and write the
+# patch of config_regs, with its names looked up in the base's database
+ECO1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eco1-patch
+
+eco1-patch: $(ECO1_DIR)/patch.json
+
+$(ECO1_DIR)/patch.json: flow/eco_diff.py $(FLOW_DIR)/1_synth.v $(ECO1_DIR)/synth/1_synth.v $(FLOW_DIR)/6_final.gds
+	python3 flow/eco_diff.py --base $(FLOW_DIR)/1_synth.v --new $(ECO1_DIR)/synth/1_synth.v \
+	    $(ECO1_LIBERTY:%=--liberty %) --out $(ECO1_DIR) --odb $(FLOW_DIR)/6_final.odb
+
 -include flow/eco1_bench.mk
 -include flow/eco1_stage.mk
 
@@ -51,7 +65,7 @@ eco1-checks:
 	INSERTION_DB=$(ECO1_FLOW)/6_final.odb $(PIN) $(OPENROAD) flow/insertion.tcl || status=1; \
 	$(MAKE) check-utilization check-pass-latency check-four-state check-read-path CHECKS_DIR=$(ECO1_DIR)/checks \
 	    UTILIZATION_DB=$(ECO1_FLOW)/6_final.odb PASS_DB=$(ECO1_FLOW)/6_final.odb \
-	    PASS_BENCH_LOG=$(ECO1_DIR)/tb/logs/workload.log FOUR_STATE_NETLIST=$(ECO1_FLOW)/6_final.v \
+	    PASS_BENCH_LOG=$(ECO1_DIR)/tb/patched/logs/workload.log FOUR_STATE_NETLIST=$(ECO1_FLOW)/6_final.v \
 	    READ_PATH_ODB=$(ECO1_FLOW)/6_final.odb READ_PATH_DIR=$(ECO1_DIR)/checks || status=1; \
 	$(MAKE) scan-flush SCAN_FLUSH_ODB=$(ECO1_FLOW)/6_final.odb SCAN_FLUSH_DIR=$(ECO1_DIR)/scan/flush || status=1; \
 	$(MAKE) scan-ir SCAN_IR_FLOW=$(FLOW_DIR) SCAN_IR_ODB=$(ECO1_FLOW)/6_final.odb SCAN_IR_DIR=$(ECO1_DIR)/scan_ir \
