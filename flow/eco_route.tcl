@@ -356,7 +356,19 @@ set ::eco_extra_nets {}
 # meanwhile. Sign-off had judged a 139.9 ns edge on scan_shift.
 proc eco_repair_design {margin} {
     unset_case_analysis [get_ports {test_mode scan_en bist_en}]
-    repair_design -slew_margin $margin -cap_margin $margin -verbose
+    if {[catch {repair_design -slew_margin $margin -cap_margin $margin -verbose} message]} {
+        # The resizer stops on a net whose incremental global route reaches
+        # only some of its pins (RSZ-0074, the cmd_queue fanout net of the
+        # fix stage's third round in run release_12). Repair once more on
+        # placement estimates, then time the rest on the extracted wires again.
+        if {![string match "*RSZ-0074*" $message]} {
+            error $message
+        }
+        puts "ECO: repair_design stopped on RSZ-0074, repeated on placement estimates"
+        estimate_parasitics -placement
+        repair_design -slew_margin $margin -cap_margin $margin -verbose
+        eco_read_spefs $::eco_spef_name
+    }
     set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]
 }
 
@@ -614,6 +626,7 @@ proc eco_route_changed {before name} {
 # for the corners that the session has loaded
 proc eco_read_spefs {name} {
     global flow_dir timing_corners
+    set ::eco_spef_name $name
     foreach corner $timing_corners {
         set spef $flow_dir/${name}_[dict get {slow max fast min} $corner].spef
         if {[llength $timing_corners] > 1} {
