@@ -18,12 +18,17 @@ $(ECO1_SRC)/.patched: $(ECO1_PATCHES) design.json flow/rtl_files.f $(wildcard rt
 	    echo "applying $$patch"; \
 	    patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	# Name the copy's files from the project root, as sign-off reads them
+	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(ECO1_SRC)/\1/#' -e 's#"tb"#"$(ECO1_SRC)/tb"#' $(ECO1_SRC)/design.json
+	grep -q '"$(ECO1_SRC)/rtl/config_regs.sv"' $(ECO1_SRC)/design.json
 	touch $@
 
 eco1-synth: $(ECO1_DIR)/synth/1_synth.v
 
-# Synthesize the patched copy with the base's script and settings
-$(ECO1_DIR)/synth/1_synth.v: flow/synth.tcl $(ECO1_SRC)/.patched
+# Synthesize the patched copy with the base's script and settings. The
+# bench patch does not reach the netlist, so only the RTL and its patch
+# make it stale.
+$(ECO1_DIR)/synth/1_synth.v: flow/synth.tcl flow/rtl_files.f eco/rtl.patch $(wildcard rtl/*.sv) | $(ECO1_SRC)/.patched
 	mkdir -p $(ECO1_DIR)/synth/reports
 	cd $(ECO1_SRC) && FLOW_DIR=$(abspath $(ECO1_DIR)/synth) $(YOSYS) -c $(abspath flow/synth.tcl) \
 	    > $(abspath $(ECO1_DIR)/synth/synth.log) 2>&1 || (tail -20 $(ECO1_DIR)/synth/synth.log; exit 1)
