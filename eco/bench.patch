@@ -52,7 +52,7 @@
      "modes": begin
        dut_id = 1;
        ds_id = 2;
-@@ -1461,6 +1470,177 @@
+@@ -1461,6 +1470,192 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -78,7 +78,6 @@
 +// the cycle of that read's busy slot, at the phases of the counters run. A
 +// busy slot is counted at a northbound frame boundary and a write one cycle
 +// after a southbound frame's last UI, so at most phases they never meet.
-+// align_busy_write sets it.
 +int busy_write_frames = 17;
 +
 +// Busy slots: reads of this module, each followed one frame later by a read
@@ -132,27 +131,43 @@
 +endtask
 +
 +// Find the busy slot against the write's decode cycle with a clear: the
-+// clear reads 1 with the slot in its cycle and 0 with the slot one cycle
-+// before it. The simulator's order of clock-gate events moves the slot by a
-+// core cycle in some builds (sign-off's coverage build among them), and then
-+// no frame puts both in one cycle. The writes then go one frame earlier and
-+// the slot follows them, which gives the same counts.
++// clear reads 1 with the slot in its cycle and 0 with the slot before it.
++// The simulator's order of clock-gate events moves the southbound and
++// northbound frames of the core a core cycle apart in some builds (sign-off's
++// coverage build among them), and then the slot comes one UI before the
++// write. The southbound link then moves one UI earlier, in two steps so that
++// no clock phase vanishes, and a core reset trains it again.
 +task automatic align_busy_write();
 +  logic [31:0] value;
-+  config_write(dut_id, REG_BUSY_SLOT, 32'd0);
-+  busy_slots(1, 1, dut_id, 0, 32'd0);
-+  config_read_unchecked(REG_BUSY_SLOT, value);
-+  if (value == 1) begin
-+    $display("%.1f ns: busy slot in the decode cycle of a write %0d frames after its read", now_ns(),
-+             busy_write_frames);
-+  end else if (value == 0) begin
-+    busy_write_frames--;
-+    $display("%.1f ns: busy slot one cycle before the decode cycle of the write, writes now %0d frames after the read",
-+             now_ns(), busy_write_frames);
-+  end else begin
-+    fail($sformatf("counter 0x%02h reads 0x%08h after a clear with a busy slot near it, expected 0 or 1",
-+                   REG_BUSY_SLOT, value));
++  for (int attempt = 0; attempt < 2; attempt++) begin
++    config_write(dut_id, REG_BUSY_SLOT, 32'd0);
++    busy_slots(1, 1, dut_id, 0, 32'd0);
++    config_read_unchecked(REG_BUSY_SLOT, value);
++    if (value == 1) begin
++      $display("%.1f ns: busy slot in the decode cycle of a write %0d frames after its read", now_ns(),
++               busy_write_frames);
++      return;
++    end
++    if (value != 0) begin
++      fail($sformatf("counter 0x%02h reads 0x%08h after a clear with a busy slot near it, expected 0 or 1",
++                     REG_BUSY_SLOT, value));
++      return;
++    end
++    if (attempt == 0) begin
++      $display("%.1f ns: busy slot before the decode cycle of the write, southbound link one UI earlier",
++               now_ns());
++      host_mode = SEND_ZERO;
++      dut_listening = 0;
++      sb_check = 0;
++      nb_state = NB_IGNORE;
++      rst_n = 0;
++      move_phase(0, -period / 2);
++      move_phase(0, -period / 2);
++      bring_up();
++      await_sdram_ready();
++    end
 +  end
++  fail("no busy slot in the decode cycle of a write, with the southbound link moved or not");
 +endtask
 +
 +// A write-back of a reading subtracts it, and a write with bit 16 clear
@@ -230,7 +245,7 @@
  // Runs
  //----------------------------------------------------------------------------
  
-@@ -1658,6 +1838,16 @@
+@@ -1658,6 +1853,16 @@
        bring_up_with_first_access();
        traffic(16, 45, 35, 1);
      end
