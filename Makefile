@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/amb_chip.toml
 
-.PHONY: all ci test signoff-function signoff clean
+.PHONY: all ci test signoff-function signoff-function-eco1 signoff clean
 
 all: place
 
@@ -24,8 +24,13 @@ all: place
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
-# continuous integration: function checks and the idle clock check, then the flow through placement
-ci: signoff-function check-idle-clocks place signoff-early
+# design and bench of the ECO's patched copy
+signoff-function-eco1: eco1-sources
+	signoff run signoff/amb_chip_eco1.toml --only design,bench --out build/eco1/signoff_ci -j $(THREADS)
+
+# continuous integration: function checks and the idle clock check, the ECO's
+# patched bench, then the flow through placement
+ci: signoff-function check-idle-clocks signoff-function-eco1 place signoff-early
 
 test: ci
 
