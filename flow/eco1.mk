@@ -21,6 +21,11 @@ $(ECO1_SRC)/.patched: $(ECO1_PATCHES) design.json flow/rtl_files.f $(wildcard rt
 	# Name the copy's files from the project root, as sign-off reads them
 	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(ECO1_SRC)/\1/#' -e 's#"tb"#"$(ECO1_SRC)/tb"#' $(ECO1_SRC)/design.json
 	grep -q '"$(ECO1_SRC)/rtl/config_regs.sv"' $(ECO1_SRC)/design.json
+	# Give the sign-off configuration an empty list of removed cells until
+	# the ECO stage writes the real one
+	test -f $(ECO1_DIR)/frozen_except.toml || printf '%s\n' \
+	    '# Written by make eco1-sources: the ECO stage has not listed its removed cells yet' \
+	    '[frozen]' 'except = []' > $(ECO1_DIR)/frozen_except.toml
 	touch $@
 
 eco1-synth: $(ECO1_DIR)/synth/1_synth.v

@@ -1,5 +1,7 @@
 # Fling-AMB sign-off configuration, functional ECO 1
-include = "signoff/amb_chip.limits.toml"
+# The second file is written by the ECO stage: the base cells that the
+# patch removes, under [frozen] except
+include = ["signoff/amb_chip.limits.toml", "build/eco1/frozen_except.toml"]
 
 # The patched copy made by make eco1-sources, with its own design file
 design = "build/eco1/src/design.json"
@@ -17,7 +19,6 @@ start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 reason = "metal and cell ECO of the error counters on the released layout; the pad ring, pins, placement, clock tree and the supply straps on TopMetal1 and TopMetal2 stay as released"
-# except: the ECO's added cells, moved cells and rerouted nets, generated from the ECO's patch file
 
 # The counters run is the bench's thirteenth, over sign-off's twelve, so it
 # stands here as a bench of its own
@@ -144,3 +145,19 @@ reason = "30 mA output pads into the SDRAM's 10 pF: the pad's Liberty capacitanc
 [[timing.macro_pin]]
 name = ["u_pad_dram_dq_*/pad"]
 reason = "30 mA bidirectional pads into the SDRAM's 10 pF: the pad's Liberty capacitance limit lies below the board load, while its timing tables reach 10 pF, so the pin is held to the constraints' load and the tables"
+
+# The ECO's own bounds. The patch copies 1,911 cells of the new netlist;
+# repair, hold and antenna cells may add a fifth on top. No start cell may
+# move. The patch touches 2,325 nets, and the router may move as many
+# neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 2300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4650
