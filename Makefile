@@ -48,6 +48,7 @@ signoff: final
 	    POWER_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) power-breakdown POWER_ODB=build/flow/6_final.odb POWER_DIR=build/power_final \
 	    POWER_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef || status=1; \
+	$(MAKE) checksums || status=1; \
 	exit $$status
 
 clean:

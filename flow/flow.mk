@@ -171,3 +171,11 @@ $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call fi
 
 # Scan flush of every chain on the placed or final netlist
 include flow/scan_flush/scan_flush.mk
+
+# Stage checksums of the run in FLOW_DIR, and the first stage at which it parts from another run
+.PHONY: checksums checksums-compare
+checksums:
+	python3 flow/stage_checksums.py write $(FLOW_DIR)
+
+checksums-compare:
+	python3 flow/stage_checksums.py compare $(CHECKSUMS) $(FLOW_DIR)/checksums.txt
