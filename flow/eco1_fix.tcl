@@ -20,8 +20,20 @@ proc eco1_hold_base {} {
     foreach name [eco1_rerouted $start_wires] {
         dict set rerouted $name 1
     }
+    # A start cell on an open net stays free: repair_design cannot buffer in
+    # front of a dont_touch load (RSZ-3006 on u_core/queue_full_drop), and a
+    # start cell that it resizes is caught by the check at the end
     foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
+        if {![dict exists $start_cells [$inst getName]]} continue
+        set open 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $rerouted [$net getName]]} {
+                set open 1
+                break
+            }
+        }
+        if {!$open} {
             lappend held $inst [$inst isDoNotTouch]
             $inst setDoNotTouch 1
         }
