@@ -29,3 +29,5 @@ release_8,9cfbfa1,signoff (SIGNOFF FAIL: hold in shift -0.0004 ns at u_sb_rx/_68
 release_9,23d00a1,signoff (SIGNOFF FAIL: only the four port-skew rows of the pending list with nothing under them),-4.604,-35.96,0.024,0,0,1991282,19609
 release_10,2e15a68,signoff (SIGNOFF OPEN: release 1.1; only the dram_dq tool rows and pad loads open),-4.617,-36.04,0.016,0,0,1991282,19607
 release_11,4b3ab76,signoff (SIGNOFF OPEN: main after release 1.1 with the last hold stage; same open items),-4.604,-35.96,0.031,0,0,1991282,19611
+release_12,12f932b,signoff (SIGNOFF FAIL: record only; setup -4.086 against the recorded -4.617; read-path hold -0.018 ns in the project check),-4.086,-31.83,0.038,0,0,1991282,19600
+eco1_1,04384a0,eco1 route (fix step stopped on ODB-0372; 1918 cells added 564 removed 0 moved),-26.201,-4258.27,-0.721,,0,1991282,

@@ -17,7 +17,37 @@ unit. Supply straps and wires are not drawn, and filler cells are pale grey.
 
 ## Status
 
-The design is not signed off. The latest release is 1.1 (*Releases*,
+The design is not signed off, and release 1.2 is not made. The hand-off
+is release 1.1.1 (run `release_11`, commit 4b3ab76).
+
+Release 1.2 is to be a functional ECO of the error counters on the layout
+of release 1.1.1 (*Fling-AMB specification*, Error counters): a write with
+bit 16 set subtracts the value from the counter, an event in a write's
+cycle counts, and the version field reads 0x02. The change is in `eco/` as
+patches, and the documents give both releases. What stands
+(runs/final_9.rst):
+
+| item | result | run, commit |
+|---|---|---|
+| patched bench (`make eco1-bench`) | 13 of 13 runs, the `counters` run with a busy slot in the cycle of three clears and two subtractions | fad72cd |
+| locked bench on the patched RTL (`make eco1-bench-locked`) | fails exactly the version-field checks, as listed | fad72cd |
+| sign-off of the ECO configuration, design, bench, coverage, mutants | pass: 99.1% lines, 98.0% branches, 28 of 30 and 20 of 20 mutants (no mutant drawn on the new logic) | fad72cd |
+| changed registers (`flow/eco_diff.py`) | exactly the 176 counter bits and 2 version payload bits; no clock gate enable; patch proved equal to the new netlist at 3,215 points | `release_12`, 04384a0 |
+| ECO apply and route on `release_12`'s final database | 1,918 cells added, 564 removed, 0 start cells moved, 2,649 nets rerouted, 0 routing and antenna errors | `eco1_1`, 04384a0 |
+| ECO timing after its route | not met: func setup -26.2 ns slow, hold -3.21 ns fast; the fix step stopped at -15.8 ns (ODB-0372) | `eco1_1`, 04384a0 |
+| ECO hold stage, GDS, sign-off, project checks | not run | |
+
+The base run `release_12` (a clean `make signoff THREADS=8 CPUS=0-7` of
+the flow of `release_11`) stopped twice in the fix stage on RSZ-0074 and
+finished with commit 12f932b, which repeats that slew repair on placement
+estimates. Its sign-off fails only `record`, because `runs/signoff.csv`
+holds release 1.1's setup figure (-4.617 against -4.086 ns), besides the
+open rows of release 1.1. The read path with the SDRAM's own edge misses
+hold by 0.018 ns at the slow corner there (+0.393 ns in `release_10`).
+Idle is 37.8% and quarter load 57.1% of full load (3.375, 5.106 and
+8.937 mW).
+
+Release 1.1 and 1.1.1 follow. The latest full record is of release 1.1 (*Releases*,
 below): run `release_10`, one clean `make signoff` of commit 2e15a68, gives
 SIGNOFF OPEN with only the `dram_dq` read-setup `tool:` rows and the
 `dram_dq` pad load (review finding P4) open, as release 1.0.1 did, and the
@@ -169,6 +199,28 @@ recorded in runs/final_5.rst.
 
 ### Open
 
+- Release 1.2: the ECO's timing repair. The patch was copied from the new
+  netlist without its buffers, so nets of up to 155 loads leave func setup
+  at -26.2 ns after the route; the fix step's slew repair left -15.8 ns at
+  the counters and its setup repair stopped on ODB-0372, because the step
+  holds every net that the ECO did not route as dont_touch. The base's last
+  hold stage, the GDS, the ECO's sign-off (with `[frozen]`, whose handling
+  of the filler cells that the ECO places again is untried) and the
+  project's checks on the ECO have not run, so no ECO power figure exists.
+- A saturated counter with an event in a write's cycle is not tested by
+  any bench run, the final bench check that the busy slot meets the write
+  after the link move was never seen to fail, and the `counters` run is a
+  sign-off extra bench, so gate-level runs do not include it.
+- A write-back that is lost (a module in the drop state discards it) leaves
+  the host unable to tell whether it landed (*Fling-AMB specification*,
+  Error counters); no test covers it.
+- Run `release_12`: the read-path hold miss of 0.018 ns and the stale
+  `runs/signoff.csv` (above). `signoff run --record` was not run.
+- Two full runs of one commit have not been compared stage by stage. The
+  repeated stages show the detailed router taking another course after a
+  change of memory history (one comment line in a sourced script, another
+  folder), not after another thread count or address randomization
+  (runs/determinism.rst).
 - The `dram_dq` pad pins carry 10.36 to 10.39 pF against the 10 pF to
   which the kit's bidirectional pads are characterized (review finding P4),
   and load the board's driver model with the same.
@@ -245,6 +297,7 @@ above. Release 1.1 fails no item that release 1.0.1 passed.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/flow.mk`; the project's own checks in `flow/checks/`, `flow/power/`, `flow/scan_flush/` and `flow/scan_ir/` |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, microarchitecture, interface and design review |
+| `eco/` | the functional ECO of release 1.2 as patches of the frozen RTL, bench and reference model |
 | `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`, written by `signoff run --record`) and a record of each run that decided something |
 
 ## Use
@@ -257,7 +310,7 @@ The Murphi models need the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants, the idle clock check, the flow through placement with its floorplan check, and the early sign-off |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants, the idle clock check, design and bench of the ECO's patched copy, the flow through placement with its floorplan check, and the early sign-off |
 | `make bench` | builds the testbench in Verilator and runs every run |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `final` | the flow, one database per stage under `build/flow/` (`FLOW_DIR` moves it); `eco` runs the timing ECOs on the routed database at sign-off's corners and RC |
 | `make signoff` | the whole design to GDS, `signoff run` on every group, and the project's checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
@@ -266,10 +319,21 @@ The Murphi models need the Debian package rumur.
 | `make check-idle-clocks`, `check-idle-clocks-mutant` | the edges of the gated clocks that must stop at idle, counted over the `idle` run's idle window, with a FAIL for one that runs there (`runs/idle_clocks.rst`), and the same check required to fail on a copy of `dram_io` with the return clock gate held open; each builds its own bench, 4 min 31 s to 5 min 16 s at `THREADS=2`, and the first is part of CI |
 | `make views`, `pin-list` | the hand-off views under `build/views/` with their check against the database, and the pin list `doc/pins.rst` |
 | `make route-resume` | detailed routing from the saved global route, after the global-route timing gate has stopped `make route` |
+| `make eco1-sources`, `eco1-synth` | the frozen sources with every patch of `eco/` applied, in `build/eco1/src`, and their synthesis with the base's script (`build/eco1/synth/1_synth.v`) |
+| `make eco1-bench`, `eco1-bench-locked` | the patched bench (13 runs, with `counters`) on the patched RTL, and the locked bench on the patched RTL, which must fail exactly the listed checks (the version field) |
+| `make eco1-patch` | `flow/eco_diff.py`: every register's next state of the base's and the new netlist compared by output net, a stop unless exactly the 176 counter bits and the version payload bits changed, and the patch of `config_regs` (`build/eco1/patch.json`) |
+| `make eco1-stage` | the ECO on the base's final database: apply, place, route, repair, the base's last hold stage over every mode and corner, fill and GDS, timing of every mode at each corner before and after, and the picture with the ECO's cells marked (`build/eco1/flow`) |
+| `make eco1-signoff`, `eco1-checks`, `eco1-views` | `signoff run` of `signoff/amb_chip_eco1.toml`, the project's checks on the ECO's database, and its hand-off views |
+| `make signoff-eco1` | `make signoff` of the base, then the ECO, its sign-off, its benches, checks and views |
+| `python3 flow/stage_checksums.py write build/flow` | a checksum of every stage output of a run, and `compare A B` names the first stage at which two runs part |
 | `make model` | the Murphi models (outside CI) |
 | `make image` | the layout picture of the placed design |
 
-`build/` holds every generated file. A whole `make signoff THREADS=8`
+`build/` holds every generated file. Run `release_12` took 2 h 23 min
+of flow, sign-off and checks at `THREADS=8 CPUS=0-7` with other jobs on
+the remaining cores (2 h 42 min with its two stopped tries); one clean
+run of 2e15a68 took 5 h 18 min on a 15-core machine with no other job. A
+whole `make signoff THREADS=8`
 from a clean `build/` takes 2 h 31 min to 2 h 37 min on an otherwise idle
 15-core machine (runs `release_4_repeat` and `release_4`), 2 h 13 min to
 2 h 57 min with other jobs on the remaining cores (runs `release_9` and
