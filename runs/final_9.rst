@@ -58,9 +58,10 @@ read stage left it at +0.013 ns in its own timing, and the last hold stage
 does not time the read data with the SDRAM's edge. It stands as a miss of
 this run.
 
-Stage checksums of ``release_12`` are in ``build/determinism`` of that
-run (78 stage outputs, ``flow/stage_checksums.py``); the earlier runs
-recorded none, so they cannot be compared with ``release_11``. The
+The stage checksums of ``release_12`` are in ``runs/release_12.checksums``
+(78 stage outputs, written by ``flow/stage_checksums.py``); the earlier
+runs recorded none, so the base cannot be compared with ``release_11``
+stage by stage. The
 repeated stages are in *Repeatability of the flow and stage checksums*.
 
 The ECO, run eco1_1

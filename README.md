@@ -284,7 +284,7 @@ the GDS with seal ring and fill, the views of `make views`, the pin list
 is signed off. `signoff run --release` was not run, because nothing may be
 open for it, and every miss of a release stands with its figure and cause
 in `signoff/pending` at its commit. Those of 1.1 are listed under *Open*
-above. Release 1.1 fails no item that release 1.0.1 passed.
+above. Release 1.2, the ECO of the error counters, is not made (*Status*). Release 1.1 fails no item that release 1.0.1 passed.
 
 ## Layout of the repository
 
