@@ -122,12 +122,18 @@ rows = (len(groups) + columns - 1) // columns
 column_width = core_box.width() * layout.dbu / columns
 generator = pya.TextGenerator.default_generator()
 text_layer = layout.layer(100, 0)
+# Shrink the labels where the longest would run past its column
+text_size = swatch * 0.75 / generator.dheight()
+room = (column_width - swatch * 2.6) / layout.dbu
+longest = max(generator.text(f"{name} ({counts[name]})", layout.dbu, text_size).bbox().width()
+              for name, _ in groups)
+text_size *= min(1.0, room / longest)
 for index, (name, _) in enumerate(groups):
     x = core_box.left * layout.dbu + column_width * (index // rows)
     y = core_box.bottom * layout.dbu - line * (index % rows + 1.2)
     box = pya.DBox(x, y, x + swatch, y + swatch)
     top.shapes(layers[name]).insert(box.to_itype(layout.dbu))
-    label = generator.text(f"{name} ({counts[name]})", layout.dbu, swatch * 0.75 / generator.dheight())
+    label = generator.text(f"{name} ({counts[name]})", layout.dbu, text_size)
     label.move(pya.DVector(x + swatch * 1.4, y + swatch * 0.12).to_itype(layout.dbu))
     top.shapes(text_layer).insert(label)
 legend_bottom = core_box.bottom * layout.dbu - line * (rows + 0.6)
