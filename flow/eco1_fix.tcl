@@ -72,63 +72,11 @@ proc eco1_port_skew {} {
     return $edits
 }
 
-# Repair timing with the nets that it edits estimated from their Steiner
-# trees, and every other net on its extracted parasitics. On a routed
-# database repair_timing takes its estimates from the incremental global
-# route (it sets the parasitics source to detailed_routing wherever
-# design_is_routed holds), and that route reaches only some pins of the
-# ECO's nets: it stopped on RSZ-0074 in every round of run eco1_2, after
-# sizing alone. design_is_routed answers no for the call's length.
-proc eco1_repair_timing {args} {
-    rename ::design_is_routed ::eco1_design_is_routed
-    proc ::design_is_routed {args} {return 0}
-    est::set_parasitics_src placement
-    catch {repair_timing {*}$args} message options
-    rename ::design_is_routed {}
-    rename ::eco1_design_is_routed ::design_is_routed
-    return -options $options $message
-}
-
-# Return the worst setup slack over the register inputs, the dram_dq read
-# inputs aside, as the session times it
-proc eco1_register_setup {} {
-    foreach path_end [find_timing_paths -path_delay max -to [all_registers -data_pins] \
-            -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-        if {![string match "dram_dq*" [get_full_name [get_property $path_end startpoint]]]} {
-            return [get_property $path_end slack]
-        }
-    }
-    return 0.0
-}
-
-# Each round repairs with the first round's setup margin of 0.1 ns. On run
-# eco1_2's route, the first round took the counters from -0.53 to -0.26 ns
-# after its route; rounds with the margins of eco_setup_margin (0.3 and
-# 0.5 ns) then left them at -0.57 and, after the last hold stage, -0.49 ns;
-# rounds at 0.1 ns left them at -0.13 and, after the last hold stage,
-# +0.03 ns.
-proc eco_setup_margin {} {
-    return 0.1
-}
-
 # Repair slew, capacitance and setup in func on the open nets and the new
 # cells, with the exceptions of eco_repair_timing. Hold is left to the last
 # hold stage, which runs next on every mode and corner: the delay cells of
 # eco_mend_hold cannot go on a dont_touch net (RSZ-3017).
 proc eco1_fix_repair {} {
-    # A round after the first repairs only while the registers miss setup
-    # on the last round's extracted wires
-    if {$::eco_round > 1} {
-        set worst [eco1_register_setup]
-        puts [format "ECO1 fix: worst register setup %.3f ns on the wires of round %d" $worst [expr {$::eco_round - 1}]]
-        if {$worst >= 0.0} {
-            puts "ECO1 fix: setup met, no repair in round $::eco_round"
-            return
-        }
-    }
-    # repair_design keeps the source it finds, so it too estimates its edits
-    # from Steiner trees, where it had taken wire-load models (EST-0027)
-    est::set_parasitics_src placement
     if {$::eco_round == 1} {
         puts "ECO1 fix: [eco1_port_skew] port skew edits"
     }
@@ -149,7 +97,7 @@ proc eco1_fix_repair {} {
     set_false_path -setup -from [get_ports dram_dq*]
     set_false_path -setup -to [eco_forwarded_outputs]
     set flags [list -setup -setup_margin [eco_setup_margin] -repair_tns 100 -max_passes 5 -skip_buffer_removal -verbose]
-    if {[catch {eco1_repair_timing {*}$flags} message]} {
+    if {[catch {repair_timing {*}$flags} message]} {
         # The resizer stops on a net whose incremental global route reaches
         # only some of its pins (RSZ-0074 on a fanout buffer's net in the
         # second round on run release_12's base). Repair once more on
