@@ -661,7 +661,10 @@ testbench on the patched RTL.
        each ECO release, and the flow records a checksum of each stage's
        database
      - the stage checksums that every full run records, compared between
-       runs, and the ECO's ``[frozen]`` comparison against its own base
+       runs (runs ``release_14`` and ``release_15``: all 78 stage outputs
+       equal; ``release_13``: two tree hold databases differ, every later
+       one equal), and the ECO's ``[frozen]`` comparison against its own
+       base (run ``eco1_7``: pass)
 
 These cases were worked through and hold. One write address is decoded per
 cycle, so one subtractor serves every counter. No flop is added, so the scan

@@ -34,3 +34,9 @@ eco1_1,04384a0,eco1 route (fix step stopped on ODB-0372; 1918 cells added 564 re
 release_13,7bd4375,signoff (SIGNOFF FAIL: slack only; the typical-corner dram_dq tool rows missing from pending; OPEN with them restored in 8b0b264),-4.604,-35.96,0.031,0,0,1991282,19611
 eco1_2,cff3522,eco1 signoff (SIGNOFF FAIL: record; 30 counter registers miss setup by up to 0.085 ns besides the dram_dq tool rows; 2347 cells added 564 removed 0 moved),-4.604,-36.97,0.032,,0,1991282,21394
 eco1_3,a4dbf97,eco1 stage (stopped in sign-off; counter setup -0.772 ns at the end),-4.604,,0.036,,0,1991282,
+eco1_4,eco1_2 route,eco1 fix trial (edits on Steiner estimates; margins 0.1/0.3/0.5; counters -0.489 after the last hold stage),-4.604,,0.074,,0,1991282,
+eco1_5,eco1_2 route,eco1 fix trial (edits on Steiner estimates; margin 0.1 every round; counters +0.032 after the last hold stage),-4.604,-35.96,0.035,,0,1991282,
+eco1_6,eco1_2 route,eco1 fix trial (cff3522 with start-cell outputs split; counters +0.038 after the last hold stage),-4.604,,0.063,,0,1991282,
+release_14,1caa1eb,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows; base of release 1.2),-4.604,-35.96,0.031,0,0,1991282,19611
+eco1_7,1caa1eb,eco1 signoff (SIGNOFF OPEN: 6 counter registers miss setup by up to 0.030 ns besides the dram_dq tool rows; 2346 cells added 564 removed 0 moved; release 1.2),-4.604,-36.03,0.032,,0,1991282,21395
+release_15,83f7ff8,signoff (base equal to release_14 in all 78 stage outputs),-4.604,-35.96,0.031,0,0,1991282,19611

@@ -17,46 +17,51 @@ unit. Supply straps and wires are not drawn, and filler cells are pale grey.
 
 ## Status
 
-The design is not signed off, and release 1.2 is not made. The hand-off
-is release 1.1.1 (run `release_11`, commit 4b3ab76).
+The design is not signed off. The hand-off is release 1.2 (commit
+1caa1eb, base run `release_14`, ECO run `eco1_7`; runs/final_11.rst), one
+clean `make signoff-eco1 THREADS=8 CPUS=0-7 SIGNOFF_ARGS=--record`: SIGNOFF
+OPEN for the base (26 groups passed) and for the ECO (27 groups passed).
+Main after it changes only the ECO picture's legend (flow/eco1_image.py)
+and the records.
 
-Release 1.2 is to be a functional ECO of the error counters on the layout
-of release 1.1.1 (*Fling-AMB specification*, Error counters): a write with
-bit 16 set subtracts the value from the counter, an event in a write's
-cycle counts, and the version field reads 0x02. The change is in `eco/` as
-patches, and the documents give both releases. The ECO has run end to end
-on the base `release_13` (run `eco1_2`, runs/final_10.rst), and misses
-only setup at 30 counter registers, by up to 0.085 ns at the slow corner:
+Release 1.2 is a functional ECO of the error counters on the layout of
+release 1.1.1 (*Fling-AMB specification*, Error counters): a write with
+bit 16 set subtracts the value from the counter and stops at zero, an event
+in a write's cycle counts, and the version field reads 0x02. The change is
+in `eco/` as patches; only the new logic is placed and routed, and the
+placement, clock tree, scan chains and top-metal wiring of release 1.1.1
+stay. It misses setup at six counter registers by up to 0.030 ns at the
+slow corner (125 C, 1.08 V) in func and bist, a miss of the ECO that
+`signoff/pending` lists with its paths:
 
 | item | result | run, commit |
 |---|---|---|
-| patched bench (`make eco1-bench`) | 13 of 13 runs, the `counters` run with a busy slot in the cycle of three clears and two subtractions (`eco1_2`, cff3522); with a third such subtraction, added for a surviving mutant, 13 of 13 again | 0aab694 |
-| locked bench on the patched RTL (`make eco1-bench-locked`) | fails exactly the version-field checks, as listed | `eco1_2`, cff3522 |
-| changed registers (`flow/eco_diff.py`) | exactly the 176 counter bits and 2 version payload bits; no clock gate enable; patch proved equal to the new netlist at 3,215 points | `eco1_2`, cff3522 |
-| ECO cells | 2,034 patch cells, 312 repair cells, 1 diode, no hold cell; 564 base cells removed; 0 start cells moved or resized; 3,161 nets rerouted | `eco1_2`, cff3522 |
-| ECO sign-off (`make eco1-signoff`) | SIGNOFF FAIL on `record` (no row of the ECO configuration); `frozen`, `equiv`, `gatesim` (24 of 24), `drc`, `lvs`, `routing`, `power`, `ir` and the rest pass; `slack` and `electrical` open: the base's `dram_dq` rows and 30 counter registers at -0.085 ns in func and bist at the slow corner | `eco1_2`, cff3522 |
-| hold after the ECO | +0.032 ns at worst (shift, slow corner); the last hold stage needed no cell | `eco1_2`, cff3522 |
-| project checks on the ECO database (`make eco1-checks`) | insertion 2.088 to 3.413 ns, pass-through 7.92 and 9.05 cycles, read path, four-state, scan flush, scan and workload IR pass; utilization 58.83% (pass, judged after the run: the folder lacked the floorplan link, fixed since) | `eco1_2`, cff3522 |
-| power after the ECO | idle 3.402, quarter 5.136, full load 8.976 mW: 37.9% and 57.2% (base 3.392, 5.121, 8.950 mW) | `eco1_2`, cff3522 |
-| views of the ECO database | 13 of 13 | `eco1_2`, cff3522 |
+| patched bench (`make eco1-bench`) | 13 of 13 runs, the `counters` run with a busy slot in the cycle of three subtractions and two clears | `eco1_7`, 1caa1eb |
+| locked bench on the patched RTL (`make eco1-bench-locked`) | fails exactly the version-field checks, as listed (11 runs) | `eco1_7`, 1caa1eb |
+| changed registers (`flow/eco_diff.py`) | exactly the 176 counter bits and 2 version payload bits; no clock gate enable | `eco1_7`, 1caa1eb |
+| ECO cells | 2,034 patch cells, 312 repair cells, 2 diodes, no hold cell (2,346 added by sign-off's count, at most 2,600); 564 base cells removed; 0 start cells moved or resized; 3,171 nets rerouted (sign-off's count 3,730, at most 4,650) | `eco1_7`, 1caa1eb |
+| ECO sign-off (`make eco1-signoff`) | SIGNOFF OPEN: `frozen`, `equiv`, `rtl`, `gatesim` (24 of 24), `bench`, `coverage`, `mutants` (28 of 30, 19 of 20), `drc`, `lvs`, `routing`, `power`, `ir`, `goals` and the rest pass; `slack` and `electrical` open: the base's `dram_dq` rows, and six counter registers at up to -0.030 ns in func and bist at the slow corner | `eco1_7`, 1caa1eb |
+| setup after the ECO, other corners | every register path met: +2.553 ns fast, +2.160 ns typical | `eco1_7`, 1caa1eb |
+| hold after the ECO | +0.032 ns at worst (shift, slow corner); the last hold stage needed no cell | `eco1_7`, 1caa1eb |
+| project checks on the ECO database (`make eco1-checks`) | insertion 2.093 to 3.417 ns, pass-through 7.92 and 9.05 cycles, read path, four-state, scan flush, utilization 58.83%, scan IR and workload IR pass; the power ratios miss, as in the base | `eco1_7`, 1caa1eb |
+| power after the ECO | idle 3.402, quarter 5.136, full load 8.978 mW: 37.9% and 57.2% (base 3.392, 5.121, 8.950 mW) | `eco1_7`, 1caa1eb |
+| views and pin list of the ECO database | 13 of 13 views; doc/pins.rst from `eco1_7` | `eco1_7`, 1caa1eb |
+| base run | the figures of `release_11` and `release_13`: setup -4.604 ns at the `dram_dq` read inputs only, hold +0.031 ns, 19,611 cells; its repeat `release_15` on other CPUs has all 78 stage outputs equal | `release_14`, 1caa1eb |
 
 ![ECO layout](doc/layout_eco1.png)
 
-The picture (flow/eco1_image.py) is the final layout of run `eco1_2`, not
-a release: the patch cells in red, repair cells in orange, the cells of
-`config_regs` that stay in lilac and the removed cells as outlines.
+The picture (flow/eco1_image.py at 566a2f2, from the GDS of run `eco1_7`)
+is the final layout of release 1.2: the patch cells in red, repair cells in
+orange, the cells of `config_regs` that stay in lilac and the removed cells
+as outlines.
 
-The base run `release_13` (a clean `make signoff THREADS=8 CPUS=0-7
-SIGNOFF_ARGS=--record` of 7bd4375) gives the figures of `release_11`:
-setup -4.604 ns at the `dram_dq` read inputs, hold +0.031 ns, read path
-with the SDRAM's edge met, idle 37.9% and quarter load 57.2%. Its sign-off
-failed only the typical-corner `dram_dq` rows, which had been dropped from
-`signoff/pending` after `release_12` met them; they are back, and the
-slack group then reads OPEN. Its stage checksums
-(runs/release_13.checksums) part from `release_12`'s at the shift tree
-stage.
+The ECO's timing varies from run to run: on equal bases the ECO route parts
+between runs, and after the fix step the counters read -0.085 ns (`eco1_2`),
+-0.030 ns (`eco1_7`) and, with the trial fix step of 83f7ff8, -0.21 ns
+(`eco1_8`), while trials on one route reached +0.032 and +0.038 ns
+(runs/final_11.rst). 83f7ff8 is reverted.
 
-Release 1.1 and 1.1.1 follow. The latest full record is of release 1.1 (*Releases*,
+Release 1.1 and 1.1.1 came before. The latest full record of the base alone is of release 1.1 (*Releases*,
 below): run `release_10`, one clean `make signoff` of commit 2e15a68, gives
 SIGNOFF OPEN with only the `dram_dq` read-setup `tool:` rows and the
 `dram_dq` pad load (review finding P4) open, as release 1.0.1 did, and the
@@ -96,7 +101,7 @@ everywhere with +0.031 ns at worst (shift, slow corner), and every other
 figure is within a few picoseconds and microwatts of release 1.1's (idle
 3.392, quarter 5.121 and full load 8.950 mW; runs/final_8.rst). Main's
 flow is that of run `release_11`, recorded as release 1.1.1, which is the
-hand-off.
+base of release 1.2.
 
 Release 1.1, run `release_10` at 2e15a68 (runs/final_8.rst; the trial
 tree in runs/power_recovery_trial.rst):
@@ -167,7 +172,7 @@ recorded in runs/final_5.rst.
   inputs fail the slow and typical corners' setup items, under the tool's
   one-driver model of a bidirectional port, and the read path with the
   SDRAM's own edge stands in. They were tried again in runs `release_4`,
-  `release_7` and `release_10` and fail as before (`release_10`: the eight
+  `release_7`, `release_10` and, with signoff 1.6d, `release_14`, and fail as before (`release_10`: the eight
   inputs by up to 4.62 ns at the slow corner and 0.312 ns at the typical
   corner).
 - The board model, the output and bidirectional pads held to their tables,
@@ -208,15 +213,13 @@ recorded in runs/final_5.rst.
 
 ### Open
 
-- Release 1.2: after the ECO 30 counter registers miss setup by up to
-  0.085 ns at the slow corner (run `eco1_2`), from the deframer's payload
-  registers through the counter subtractor. The ECO's repair before the
-  route meets setup on placement estimates, and the route takes about
-  0.5 ns from that; the fix step's buffering stops on RSZ-0074 in most
-  rounds. A larger margin before the route was worse (run `eco1_3`,
-  -0.77 ns). runs/final_10.rst gives the steps and what each gained.
-- The ECO configuration's `record` has no row yet (`signoff run --record`
-  of the ECO not run).
+- Release 1.2: six counter registers miss setup by up to 0.030 ns at the
+  slow corner in func and bist (run `eco1_7`), from the deframer's payload
+  register of `config_data[1]` through the counter subtractor. The ECO's
+  repair before the route meets setup on placement estimates and the route
+  takes about 0.5 ns from that; the fix step's buffering stops on RSZ-0074
+  in most rounds, and the ECO route and with it the result vary between
+  runs (-0.21 to +0.04 ns over runs and trials, runs/final_11.rst).
 - A saturated counter with an event in a write's cycle is not tested by
   any bench run, the final bench check that the busy slot meets the write
   after the link move was never seen to fail, and the `counters` run is a
@@ -224,15 +227,13 @@ recorded in runs/final_5.rst.
 - A write-back that is lost (a module in the drop state discards it) leaves
   the host unable to tell whether it landed (*Fling-AMB specification*,
   Error counters); no test covers it.
-- The ECO picture's legend is cut at its right edge.
-- Two full runs of one commit have been compared by their sign-off
-  figures (`release_13` against `release_11`: equal), not stage by stage,
-  since `release_11` predates the stage checksums. The repeated stages
-  show the detailed router taking another course after a change of memory
-  history (one comment line in a sourced script, another folder), not
-  after another thread count or address randomization
-  (runs/determinism.rst); `release_12` and `release_13` of one flow part
-  at the shift tree stage.
+- Stage by stage, `release_14` and `release_15` (one flow, CPUs 0-7 and
+  7-14) are equal in all 78 stage outputs; `release_13` of the same flow
+  differs from them only in the tree's functional and shift hold databases
+  and is equal again from the BIST hold stage on, for a cause not traced.
+  The ECO's apply step is equal between `eco1_2` and `eco1_7` up to its
+  route and parts there (runs/final_11.rst; earlier repeats in
+  runs/determinism.rst).
 - The `dram_dq` pad pins carry 10.36 to 10.39 pF against the 10 pF to
   which the kit's bidirectional pads are characterized (review finding P4),
   and load the board's driver model with the same.
@@ -288,6 +289,7 @@ recorded in runs/final_5.rst.
 | 1.0.1 | c6fb715 | `release_4_repeat` | SIGNOFF OPEN | same RTL with every register path met, hold closed in shift, pass-through 9.01 cycles northbound |
 | 1.1 | 2e15a68 | `release_10` | SIGNOFF OPEN | the power-recovery clock structure (idle 37.9% and quarter load 57.2% of full load, against 42.7% and 61.0%), root gates in their rows' orientation, port skew held as sign-off measures it; the same open items as 1.0.1 |
 | 1.1.1 | 4b3ab76 | `release_11` | SIGNOFF OPEN | the RTL and constraints of 1.1 with the last hold stage (`flow/eco_mend.tcl`), which times every mode at each corner alone after the last edit: hold +0.031 ns at worst (shift, slow corner); the same open items as 1.1 |
+| 1.2 | 1caa1eb | `release_14` (base), `eco1_7` (ECO) | SIGNOFF OPEN (base), SIGNOFF OPEN (ECO) | the error counters' ECO on the layout of 1.1.1: a write with bit 16 set subtracts, an event in a write's cycle counts, version 0x02; 2,034 patch and 312 repair cells, none of the start cells moved; open: six counter registers miss setup by up to 0.030 ns at the slow corner, with the open items of 1.1.1 |
 
 Git tags are not carried with the repository, so this table is the record
 of each release. A release is the layout and hand-off of its run of record:
@@ -295,8 +297,8 @@ the GDS with seal ring and fill, the views of `make views`, the pin list
 (doc/pins.rst) and the integration notes (doc/integration.rst). No release
 is signed off. `signoff run --release` was not run, because nothing may be
 open for it, and every miss of a release stands with its figure and cause
-in `signoff/pending` at its commit. Those of 1.1 are listed under *Open*
-above. Release 1.2, the ECO of the error counters, is not made: its run `eco1_2` misses setup at 30 counter registers by up to 0.085 ns (*Status*). Release 1.1 fails no item that release 1.0.1 passed.
+in `signoff/pending` at its commit. Those of 1.2 are listed under *Open*
+above. Release 1.2 fails no item that release 1.1.1 passed but the setup of its own new logic (*Status*); release 1.1 fails no item that release 1.0.1 passed.
 
 ## Layout of the repository
 
@@ -341,9 +343,11 @@ The Murphi models need the Debian package rumur.
 | `make model` | the Murphi models (outside CI) |
 | `make image` | the layout picture of the placed design |
 
-`build/` holds every generated file. Run `release_13` took 2 h 20 min
-of flow, sign-off and checks at `THREADS=8 CPUS=0-7` with ECO trials on
-the remaining cores, and the ECO after it (`eco1_2`: stage, sign-off,
+`build/` holds every generated file. One clean `make signoff-eco1
+THREADS=8 CPUS=0-7` (run `release_14` with `eco1_7`, release 1.2) took
+4 h 0 min with a second such run on the other cores for most of it; run
+`release_13` took 2 h 20 min of flow, sign-off and checks with ECO trials
+on the remaining cores, and the ECO after it (`eco1_2`: stage, sign-off,
 benches, checks and views) 1 h 14 min; run `release_12` took 2 h 23 min;
 one clean run of 2e15a68 took 5 h 18 min on a 15-core machine with no
 other job. A
