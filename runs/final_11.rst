@@ -127,7 +127,9 @@ eco1_6     cff3522 with the loads of slow start-cell outputs (``_796_``,   +0.03
 ``eco1_8``. Its base equals ``release_14``'s, but its ECO route parts from
 ``eco1_2``'s as ``eco1_7``'s does, and after the fix step the counters missed
 by 0.21 ns (-0.213 ns at ``u_config_regs/_2321_``, read on
-``eco1_4_fix`` with its extraction). One trial's gain on one route is
+``eco1_4_fix`` with its extraction, and -0.213 ns after the last hold stage
+in the stage's own report; its sign-off was still running when this
+record was written). One trial's gain on one route is
 smaller than the spread that the route gives, so 83f7ff8 is reverted and
 release 1.2 keeps the fix step of cff3522. ``eco1_6``'s split was not run
 clean.
