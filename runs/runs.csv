@@ -40,4 +40,4 @@ eco1_6,eco1_2 route,eco1 fix trial (cff3522 with start-cell outputs split; count
 release_14,1caa1eb,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows; base of release 1.2),-4.604,-35.96,0.031,0,0,1991282,19611
 eco1_7,1caa1eb,eco1 signoff (SIGNOFF OPEN: 6 counter registers miss setup by up to 0.030 ns besides the dram_dq tool rows; 2346 cells added 564 removed 0 moved; release 1.2),-4.604,-36.03,0.032,,0,1991282,21395
 release_15,83f7ff8,signoff (base equal to release_14 in all 78 stage outputs),-4.604,-35.96,0.031,0,0,1991282,19611
-eco1_8,83f7ff8,eco1 stage on release_15 (fix step of eco1_5; counters -0.213 at the end; reverted in eba2305),-4.604,,0.032,,0,1991282,
+eco1_8,83f7ff8,eco1 stage on release_15 (fix step of eco1_5; counters -0.213 at the end; reverted in eba2305),-4.604,,0.035,,0,1991282,
