@@ -589,7 +589,22 @@ eco1_estimate_slack "after placement"
 # sites, which can lie away from where repair put them (on run release_12's
 # base the first round read +0.10 ns before legalization and -0.34 after),
 # so the rounds repeat on the legalized placement until the changed
-# registers meet setup on placement estimates.
+# registers keep eco1_route_allowance on placement estimates.
+#
+# The ECO route costs the new paths about half a nanosecond against these
+# estimates: on run release_14's base (run eco1_7) the counters read
+# +0.017 ns after legalization with 0.3 ns of repair margin, and -0.531 ns
+# extracted after the ECO route, which the fix step after the route did not
+# win back. Repair therefore aims at eco1_repair_margin. Legalization then
+# pushes the patch's own gates out of the way of the repair's buffers and
+# upsized cells, up to 41 um for the adder's carry gates, which left 0.42 of
+# the 0.78 ns repaired; improve_placement, with the start cells still
+# locked, draws them back and left 0.61 ns. A second and third round on
+# that placement read 0.42 and 0.19 ns, so a round that keeps the
+# allowance ends the loop. (Trials on run release_14's base, with the
+# figures that eco1_estimate_slack prints.)
+set eco1_repair_margin 0.9
+set eco1_route_allowance 0.4
 proc eco1_repair_round {round} {
     global block db start_cells start_wires touched added
     set hold [eco1_hold $start_cells $touched]
@@ -603,7 +618,7 @@ proc eco1_repair_round {round} {
     puts "ECO1 repair round $round: [dict get $fixed resized] start cells given back their own master"
     set_false_path -setup -from [get_ports dram_dq*]
     set_false_path -setup -to [eco_forwarded_outputs]
-    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
+    repair_timing -setup -setup_margin $::eco1_repair_margin -repair_tns 100 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -verbose
     unset_path_exceptions -setup -from [get_ports dram_dq*]
     unset_path_exceptions -setup -to [eco_forwarded_outputs]
@@ -632,6 +647,7 @@ proc eco1_repair_round {round} {
     }
     set locked [eco1_lock_start $start_cells]
     detailed_placement
+    improve_placement
     eco1_unlock $locked
     global_connect
     check_placement -verbose
@@ -645,7 +661,7 @@ proc eco1_repair_round {round} {
 set repair_rounds 4
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     set slack [eco1_repair_round $round]
-    if {$slack >= 0.0} break
+    if {$slack >= $eco1_route_allowance} break
 }
 write_db $flow_dir/eco1_2_repair.odb
 puts "Wrote $flow_dir/eco1_2_repair.odb at [expr {[clock seconds] - $start_time}] s"
