@@ -52,7 +52,7 @@
      "modes": begin
        dut_id = 1;
        ds_id = 2;
-@@ -1461,6 +1470,199 @@
+@@ -1461,6 +1470,207 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -220,14 +220,22 @@
 +// A saturated counter ignores a write-back of an older reading, and only a
 +// write-back of 0xFFFF brings it down. Each damaged idle frame is one idle
 +// CRC error, so this takes 0xFFF0 frames (about 50 s of simulation), and the
-+// resynchronization ends the drop state that they cause.
++// resynchronization ends the drop state that they cause. In that drop state
++// a write-back is lost: the module discards it like any other configuration
++// frame and leaves the read that follows it unanswered, which the model
++// checks, so the counter keeps its count.
 +task automatic counter_saturation();
++  int index;
 +  $display("%.1f ns: idle CRC errors up to saturation", now_ns());
 +  config_write(dut_id, REG_IDLE_CRC, 32'd0);
 +  repeat (16'hFFF0) host_queue.push_back(damage(idle_frame(), 75));
 +  while (host_queue.size() > 0) @(host_frame_event);
++  $display("%.1f ns: a write-back of 0xFFF0 and a read in the drop state", now_ns());
++  config_write(dut_id, REG_IDLE_CRC, subtraction(16'hFFF0));
++  send(config_frame(dut_id, 0, OP_READ, REG_IDLE_CRC, 32'd0), index);
++  drain(dut_model.read_latency + nb_offset + 4);
 +  resync();
-+  expect_counter(REG_IDLE_CRC, 16'hFFF0, "0xFFF0 idle CRC errors");
++  expect_counter(REG_IDLE_CRC, 16'hFFF0, "0xFFF0 idle CRC errors and a write-back lost in the drop state");
 +  repeat (32) host_queue.push_back(damage(idle_frame(), 75));
 +  while (host_queue.size() > 0) @(host_frame_event);
 +  resync();
@@ -252,7 +260,7 @@
  // Runs
  //----------------------------------------------------------------------------
  
-@@ -1658,6 +1860,16 @@
+@@ -1658,6 +1868,16 @@
        bring_up_with_first_access();
        traffic(16, 45, 35, 1);
      end

@@ -97,11 +97,12 @@ eco1-views:
 	$(MAKE) views FLOW_DIR=$(ECO1_FLOW) VIEWS_DIR=$(ECO1_DIR)/views -o $(ECO1_FLOW)/6_final.gds
 
 # The base as make signoff builds it, then the ECO on that base, its
-# sign-off and the project's checks; every step runs, and the target fails
-# if any of them failed
+# sign-off, the project's checks and the gate-level counters run, which
+# reuses the power runs' build of eco1-checks; every step runs, and the
+# target fails if any of them failed
 signoff-eco1:
 	status=0; \
 	$(MAKE) signoff || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) -k eco1-bench eco1-bench-locked eco1-checks eco1-views || status=1; \
+	$(MAKE) -k eco1-bench eco1-bench-locked eco1-checks eco1-views eco1-gate-counters || status=1; \
 	exit $$status

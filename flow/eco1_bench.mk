@@ -16,7 +16,7 @@ ECO1_TB_PROBE := tb/counter_probe.sv
 ECO1_LOCKED_FAILS := \
 	'answer of register 0x00 value 0x000001|the version field reads 0x02 in release 1.2, 0x01 in release 1.1'
 
-.PHONY: eco1-bench eco1-bench-locked
+.PHONY: eco1-bench eco1-bench-locked eco1-gate-counters
 
 # Run every run of one bench build and list the failed checks. A run passes
 # when its last line is BENCH PASS, probe lines aside.
@@ -78,3 +78,34 @@ eco1-bench-locked: $(ECO1_SRC)/.patched
 	done; \
 	if [ $$status -eq 0 ]; then echo "locked bench: exactly the expected checks fail"; fi; \
 	exit $$status
+
+# The counters run at gate level. Sign-off's gate-level runs take the
+# twelve runs of the locked bench, and the counters run is a sign-off extra
+# bench, so this target runs it on a netlist written from ECO1_GATE_ODB, by
+# default the final ECO database. The build is that of the power runs
+# (flow/power/power.mk): the patched bench and model around the netlist, the
+# kit's combinational models and flow/power/sim_cells.v. The counter probe
+# is not bound, since the netlist has no config_regs module. A run passes as
+# in eco1_run_bench. Seen to fail: with ECO1_GATE_ODB=build/flow/6_final.odb
+# (the base of release 1.2, without the ECO) the run fails 25 checks, from
+# the version field, the busy slot that finds no write to meet and the
+# counts after each subtraction on.
+ECO1_GATE_ODB ?= $(ECO1_FLOW)/6_final.odb
+ECO1_GATE_DIR ?= $(ECO1_DIR)/power_final
+ECO1_GATE_LOG := $(ECO1_GATE_DIR)/gate/counters.log
+
+eco1-gate-counters: $(ECO1_SRC)/.patched
+	$(MAKE) $(ECO1_GATE_DIR)/sim/obj/power_tb POWER_ODB=$(ECO1_GATE_ODB) POWER_DIR=$(ECO1_GATE_DIR) \
+	    TB_FILES="$(ECO1_TB_FILES)"
+	@mkdir -p $(dir $(ECO1_GATE_LOG))
+	@echo "gate-level counters run on $(ECO1_GATE_ODB)"
+	@start=$$(date +%s); \
+	$(ECO1_GATE_DIR)/sim/obj/power_tb +test=counters +period_ns=$(TB_PERIOD_NS) > $(ECO1_GATE_LOG) 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -h "BENCH FAIL" $(ECO1_GATE_LOG) | head -20; \
+	if [ "$$(grep -v "^- " $(ECO1_GATE_LOG) | tail -n 1)" = "BENCH PASS" ] && \
+	   ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(ECO1_GATE_LOG); then \
+		echo "pass  counters at gate level  $${seconds} s"; \
+	else \
+		echo "FAIL  counters at gate level  $${seconds} s, see $(ECO1_GATE_LOG)"; exit 1; \
+	fi

@@ -221,12 +221,22 @@ recorded in runs/final_5.rst.
   in most rounds, and the ECO route and with it the result vary between
   runs (-0.21 to +0.04 ns over runs and trials, runs/final_11.rst).
 - A saturated counter with an event in a write's cycle is not tested by
-  any bench run, the final bench check that the busy slot meets the write
-  after the link move was never seen to fail, and the `counters` run is a
-  sign-off extra bench, so gate-level runs do not include it.
-- A write-back that is lost (a module in the drop state discards it) leaves
-  the host unable to tell whether it landed (*Fling-AMB specification*,
-  Error counters); no test covers it.
+  any bench run: only the busy-slot counter's events can be put in a
+  write's cycle, and saturating it takes 65,535 busy slots, each with an
+  SDRAM read. The final bench check that the busy slot meets the write
+  after the link move was never seen to fail.
+- The `counters` run is a sign-off extra bench, so sign-off's gate-level
+  runs do not include it. `make eco1-gate-counters` runs it on a netlist
+  of the final ECO database (pass on run `eco1_7`'s in 741 s; 25 failed
+  checks on the base's final netlist), and `make signoff-eco1` runs it
+  after the ECO's checks.
+- A write-back that reaches a module in the drop state is lost, and the
+  host learns it only from a read after the resynchronization
+  (*Fling-AMB specification*, Error counters). The `counters` run sends a
+  write-back of 0xFFF0 and a read in the drop state, and checks that the
+  read goes unanswered and the counter still reads 0xFFF0 after the
+  resynchronization. Seen to fail with configuration writes taken in the
+  drop state (6 failed checks) and with reads answered in it (1).
 - Stage by stage, `release_14` and `release_15` (one flow, CPUs 0-7 and
   7-14) are equal in all 78 stage outputs; `release_13` of the same flow
   differs from them only in the tree's functional and shift hold databases
