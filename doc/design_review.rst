@@ -647,7 +647,9 @@ testbench on the patched RTL.
        wherever they moved. The bound on cells added counts those cells
      - the ECO stage's timing of every mode at each corner, with the last
        hold stage (``flow/eco_mend.tcl``), and the ECO's sign-off in every
-       mode and corner
+       mode and corner (run ``eco1_9`` of release 1.2.1: every register
+       path met, hold +0.032 ns; one write-data macro input went to
+       -0.256 ns after the ECO route and ended at +0.049 ns)
    * - E5
      - Runs ``release_9`` and ``release_10`` of one commit split in the
        BIST hold stage's first detailed-routing pass. An ECO whose names or
@@ -663,8 +665,9 @@ testbench on the patched RTL.
      - the stage checksums that every full run records, compared between
        runs (runs ``release_14`` and ``release_15``: all 78 stage outputs
        equal; ``release_13``: two tree hold databases differ, every later
-       one equal), and the ECO's ``[frozen]`` comparison against its own
-       base (run ``eco1_7``: pass)
+       one equal; ``release_16``: only the tree's functional hold database
+       differs), and the ECO's ``[frozen]`` comparison against its own
+       base (runs ``eco1_7`` and ``eco1_9``: pass)
 
 These cases were worked through and hold. One write address is decoded per
 cycle, so one subtractor serves every counter. No flop is added, so the scan

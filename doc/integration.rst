@@ -421,17 +421,17 @@ from the macro's typical Liberty view only, so the figures are estimates.
      -
      - 0.136% and 0.113% at its own power
 
-Release 1.2, the counter ECO (run ``eco1_7`` on the base ``release_14``,
+Release 1.2.1, the counter ECO (run ``eco1_9`` on the base ``release_16``,
 the layout of release 1.1.1), draws 8.98, 5.14 and 3.40 mW (57.2% and
 37.9%, the same ratios as its base's 8.95, 5.12 and 3.39 mW); the
 counters' clock opens on each event and write as before. Its IR drop at
-1.25 times is 0.282% and 0.347% at full load, 0.203% and 0.144% at quarter
-load and 0.193% and 0.139% at idle, on ``VDD`` and ``VSS``, and 0.137% and
-0.114% in scan shift. Release 1.2 misses setup at six counter registers
-by up to 0.030 ns at the slow corner (125 C, 1.08 V) in the functional and
-BIST modes, the paths from the written data through the subtractor
-(*Status* of the README); at the typical and fast corners they meet with
-2.16 ns and more to spare.
+1.25 times is 0.282% and 0.347% at full load, 0.206% and 0.144% at quarter
+load and 0.195% and 0.139% at idle, on ``VDD`` and ``VSS``, and 0.137% and
+0.115% in scan shift. Every register path meets setup and hold in every
+mode at every corner; the new counter logic meets setup by 0.217 ns at the
+slow corner (125 C, 1.08 V). Release 1.2 (run ``eco1_7``) drew the same
+power and missed setup at six counter registers by up to 0.030 ns at the
+slow corner, so integrate release 1.2.1.
 
 Release 1.0.1 (run ``release_4``) drew 12.01, 7.32 and 5.13 mW, 61.0% and
 42.7%. Sign-off's own IR check gives 0.078% (0.934 mV) on ``VDD`` at the

@@ -1,5 +1,5 @@
 Tenth full pass: release 1.2, runs release_14 and eco1_7
-=======================================================
+========================================================
 
 This pass makes release 1.2, the functional ECO of the error counters
 (*Fling-AMB specification*, Error counters) on the layout of release 1.1.1,
@@ -51,30 +51,30 @@ same figures. The hand-off views are written one corner to a session
 The ECO, run eco1_7
 -------------------
 
-=====================================  ======================================
-item                                   eco1_7
-=====================================  ======================================
-changed registers                      the 176 counter bits and the 2 version payload bits, no clock gate enable (``flow/eco_diff.py``)
-cells added                            2,346 (sign-off's count): 2,034 patch, 312 repair, 2 diodes, no hold cell
-cells removed                          564 (561 gates and 3 diodes)
-start cells moved or resized           0
-nets rerouted                          3,077 after the ECO route, 3,171 at the end (sign-off's count: 3,730)
-``frozen``, ``equiv``, ``gatesim``     pass (gatesim of the final ECO netlist with BIST, 24 of 24)
-``drc``, ``lvs``, ``routing``, ``antenna``  pass
-``goals``                              7 of 7 (cells added at most 2,600, none moved, nets rerouted at most 4,650)
-bench, coverage, mutants               18 of 18 items; 28 of 30 and 19 of 20 control mutants (93.3% and 95.0%)
-patched bench, locked bench            13 of 13; the locked bench fails exactly the version-field checks (11 runs)
-insertion                              2.093 to 3.417 ns rising, 2.305 to 2.423 ns falling (pass)
-pass-through with pad delays           7.92 southbound, 9.05 northbound cycles (pass)
-read path, SDRAM's own edge            pass at the slow and fast corners
-utilization                            58.83% after repair (pass)
-scan flush, four-state                 pass (53,232 checks; outputs known from cycle 4)
-power, final ECO netlist               idle 3.402, quarter 5.136, full load 8.978 mW: 37.9% and 57.2% (base 3.392, 5.121, 8.950 mW)
-workload IR at 1.25 times              full load 0.282% VDD, 0.347% VSS; quarter 0.203%, 0.144%; idle 0.193%, 0.139% (pass)
-scan IR                                0.137% VDD, 0.114% VSS (pass)
-views                                  13 of 13
-sign-off                               SIGNOFF OPEN, 27 groups passed; ``slack`` and ``electrical`` open
-=====================================  ======================================
+============================================  ======================================
+item                                          eco1_7
+============================================  ======================================
+changed registers                             the 176 counter bits and the 2 version payload bits, no clock gate enable (``flow/eco_diff.py``)
+cells added                                   2,346 (sign-off's count): 2,034 patch, 312 repair, 2 diodes, no hold cell
+cells removed                                 564 (561 gates and 3 diodes)
+start cells moved or resized                  0
+nets rerouted                                 3,077 after the ECO route, 3,171 at the end (sign-off's count: 3,730)
+``frozen``, ``equiv``, ``gatesim``            pass (gatesim of the final ECO netlist with BIST, 24 of 24)
+``drc``, ``lvs``, ``routing``, ``antenna``    pass
+``goals``                                     7 of 7 (cells added at most 2,600, none moved, nets rerouted at most 4,650)
+bench, coverage, mutants                      18 of 18 items; 28 of 30 and 19 of 20 control mutants (93.3% and 95.0%)
+patched bench, locked bench                   13 of 13; the locked bench fails exactly the version-field checks (11 runs)
+insertion                                     2.093 to 3.417 ns rising, 2.305 to 2.423 ns falling (pass)
+pass-through with pad delays                  7.92 southbound, 9.05 northbound cycles (pass)
+read path, SDRAM's own edge                   pass at the slow and fast corners
+utilization                                   58.83% after repair (pass)
+scan flush, four-state                        pass (53,232 checks; outputs known from cycle 4)
+power, final ECO netlist                      idle 3.402, quarter 5.136, full load 8.978 mW: 37.9% and 57.2% (base 3.392, 5.121, 8.950 mW)
+workload IR at 1.25 times                     full load 0.282% VDD, 0.347% VSS; quarter 0.203%, 0.144%; idle 0.193%, 0.139% (pass)
+scan IR                                       0.137% VDD, 0.114% VSS (pass)
+views                                         13 of 13
+sign-off                                      SIGNOFF OPEN, 27 groups passed; ``slack`` and ``electrical`` open
+============================================  ======================================
 
 Worst slack in ns, one corner loaded, before the ECO (the base), after the
 ECO route and at the end (``build/eco1/reports/eco1_stage.txt``):
@@ -117,10 +117,11 @@ trial      fix step                                                         coun
 eco1_2     cff3522: margins 0.1, 0.3, 0.5 ns; buffering stops on RSZ-0074   -0.085 ns
 eco1_4     ``design_is_routed`` answers no for the call, so edits are       -0.489 ns
            estimated from Steiner trees; margins 0.1, 0.3, 0.5 ns
-eco1_5     as eco1_4 with 0.1 ns in every round and no repair once met:    +0.032 ns, hold +0.035 ns
+eco1_5     as eco1_4 with 0.1 ns every round, no repair once met:           +0.032 ns, hold +0.035 ns
            -0.264, -0.126 ns after rounds 1 and 2
-eco1_6     cff3522 with the loads of slow start-cell outputs (``_796_``,   +0.038 ns
-           ``_802_``, ``_803_``) with spare slack put behind a buffer
+eco1_6     cff3522 with the loads of slow start-cell outputs                +0.038 ns
+           (``_796_``, ``_802_``, ``_803_``) with spare slack put behind
+           a buffer
 =========  ===============================================================  ==========
 
 ``eco1_5``'s script (83f7ff8) was run clean as ``release_15`` and

@@ -41,3 +41,7 @@ release_14,1caa1eb,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows
 eco1_7,1caa1eb,eco1 signoff (SIGNOFF OPEN: 6 counter registers miss setup by up to 0.030 ns besides the dram_dq tool rows; 2346 cells added 564 removed 0 moved; release 1.2),-4.604,-36.03,0.032,,0,1991282,21395
 release_15,83f7ff8,signoff (base equal to release_14 in all 78 stage outputs),-4.604,-35.96,0.031,0,0,1991282,19611
 eco1_8,83f7ff8,eco1 stage on release_15 (fix step of eco1_5; counters -0.213 at the end; reverted in eba2305),-4.604,,0.035,,0,1991282,
+eco1_10,911c1b4-,eco1 trial on release_14's base (repair margin 0.9 ns before the route; counters +0.043 after the ECO route and +0.045 after the last hold stage),-4.604,,0.036,,0,1991282,
+eco1_11,911c1b4,eco1 trial on release_14's base (the change of 911c1b4: margin 0.9 ns and improve_placement; counters +0.199 after the ECO route and +0.217 after the last hold stage),-4.604,,0.032,,0,1991282,
+release_16,911c1b4,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows; base of release 1.2.1; equal to release_14 but 4_2_cts_func),-4.604,-35.96,0.031,0,0,1991282,19611
+eco1_9,911c1b4,eco1 signoff (SIGNOFF OPEN: only the base's dram_dq tool and pad rows; counters +0.217; 2356 cells added 564 removed 0 moved; release 1.2.1),-4.604,-35.96,0.032,,0,1991282,21407

@@ -30,16 +30,16 @@ amb_chip_eco1,bench_quarter_end_ns,129293
 amb_chip_eco1,bench_quarter_start_ns,108355
 amb_chip_eco1,bench_read_return_cycles,24
 amb_chip_eco1,bench_sb_pass_cycles,6.94
-amb_chip_eco1,cell_area_um2,401320
+amb_chip_eco1,cell_area_um2,401930
 amb_chip_eco1,core_area_um2,1.99128e+06
 amb_chip_eco1,die_area_um2,1.05625e+07
 amb_chip_eco1,excepted_endpoints,1488
 amb_chip_eco1,exceptions,22
-amb_chip_eco1,hold_slack_ns,0.032435
+amb_chip_eco1,hold_slack_ns,0.031819
 amb_chip_eco1,max_delays_ns,7.27
 amb_chip_eco1,period_ns,7.27
-amb_chip_eco1,power_mw,35.841
+amb_chip_eco1,power_mw,35.84
 amb_chip_eco1,setup_slack_ns,-4.60444
 amb_chip_eco1,synth_cells,15080
 amb_chip_eco1,timed_endpoints,25614
-amb_chip_eco1,wire_length_um,1.7606e+06
+amb_chip_eco1,wire_length_um,1.75537e+06

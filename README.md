@@ -17,49 +17,57 @@ unit. Supply straps and wires are not drawn, and filler cells are pale grey.
 
 ## Status
 
-The design is not signed off. The hand-off is release 1.2 (commit
-1caa1eb, base run `release_14`, ECO run `eco1_7`; runs/final_11.rst), one
+The design is not signed off. The hand-off is release 1.2.1 (commit
+911c1b4, base run `release_16`, ECO run `eco1_9`; runs/final_12.rst), one
 clean `make signoff-eco1 THREADS=8 CPUS=0-7 SIGNOFF_ARGS=--record`: SIGNOFF
-OPEN for the base (26 groups passed) and for the ECO (27 groups passed).
-Main after it changes only the ECO picture's legend (flow/eco1_image.py)
-and the records.
+OPEN for the base (26 groups passed) and for the ECO (27 groups passed),
+each open only on the base's rows: the `dram_dq` read-setup `tool:` rows
+and the `dram_dq` pad load (review finding P4), with the power ratios in
+the project's rows. Main after it adds the gate-level `counters` run
+(`make eco1-gate-counters`, also part of `make signoff-eco1`) and a lost
+write-back in the drop state to the `counters` run (39b5d9f), and the
+records.
 
-Release 1.2 is a functional ECO of the error counters on the layout of
-release 1.1.1 (*Fling-AMB specification*, Error counters): a write with
-bit 16 set subtracts the value from the counter and stops at zero, an event
-in a write's cycle counts, and the version field reads 0x02. The change is
-in `eco/` as patches; only the new logic is placed and routed, and the
-placement, clock tree, scan chains and top-metal wiring of release 1.1.1
-stay. It misses setup at six counter registers by up to 0.030 ns at the
-slow corner (125 C, 1.08 V) in func and bist, a miss of the ECO that
-`signoff/pending` lists with its paths:
+Release 1.2.1 is release 1.2's functional ECO of the error counters on the
+layout of release 1.1.1 (*Fling-AMB specification*, Error counters): a
+write with bit 16 set subtracts the value from the counter and stops at
+zero, an event in a write's cycle counts, and the version field reads
+0x02. The change is in `eco/` as patches; only the new logic is placed and
+routed, and the placement, clock tree, scan chains and top-metal wiring of
+release 1.1.1 stay. Release 1.2 missed setup at six counter registers by up
+to 0.030 ns; in 1.2.1 the ECO repairs the new logic before its route to
+0.9 ns of margin and draws the patch's gates back after legalization
+(`improve_placement`), so that 0.61 ns is left on placement estimates, of
+which the route takes 0.4 ns: the counters meet setup by +0.217 ns at the
+slow corner (125 C, 1.08 V).
 
 | item | result | run, commit |
 |---|---|---|
-| patched bench (`make eco1-bench`) | 13 of 13 runs, the `counters` run with a busy slot in the cycle of three subtractions and two clears | `eco1_7`, 1caa1eb |
-| locked bench on the patched RTL (`make eco1-bench-locked`) | fails exactly the version-field checks, as listed (11 runs) | `eco1_7`, 1caa1eb |
-| changed registers (`flow/eco_diff.py`) | exactly the 176 counter bits and 2 version payload bits; no clock gate enable | `eco1_7`, 1caa1eb |
-| ECO cells | 2,034 patch cells, 312 repair cells, 2 diodes, no hold cell (2,346 added by sign-off's count, at most 2,600); 564 base cells removed; 0 start cells moved or resized; 3,171 nets rerouted (sign-off's count 3,730, at most 4,650) | `eco1_7`, 1caa1eb |
-| ECO sign-off (`make eco1-signoff`) | SIGNOFF OPEN: `frozen`, `equiv`, `rtl`, `gatesim` (24 of 24), `bench`, `coverage`, `mutants` (28 of 30, 19 of 20), `drc`, `lvs`, `routing`, `power`, `ir`, `goals` and the rest pass; `slack` and `electrical` open: the base's `dram_dq` rows, and six counter registers at up to -0.030 ns in func and bist at the slow corner | `eco1_7`, 1caa1eb |
-| setup after the ECO, other corners | every register path met: +2.553 ns fast, +2.160 ns typical | `eco1_7`, 1caa1eb |
-| hold after the ECO | +0.032 ns at worst (shift, slow corner); the last hold stage needed no cell | `eco1_7`, 1caa1eb |
-| project checks on the ECO database (`make eco1-checks`) | insertion 2.093 to 3.417 ns, pass-through 7.92 and 9.05 cycles, read path, four-state, scan flush, utilization 58.83%, scan IR and workload IR pass; the power ratios miss, as in the base | `eco1_7`, 1caa1eb |
-| power after the ECO | idle 3.402, quarter 5.136, full load 8.978 mW: 37.9% and 57.2% (base 3.392, 5.121, 8.950 mW) | `eco1_7`, 1caa1eb |
-| views and pin list of the ECO database | 13 of 13 views; doc/pins.rst from `eco1_7` | `eco1_7`, 1caa1eb |
-| base run | the figures of `release_11` and `release_13`: setup -4.604 ns at the `dram_dq` read inputs only, hold +0.031 ns, 19,611 cells; its repeat `release_15` on other CPUs has all 78 stage outputs equal | `release_14`, 1caa1eb |
+| patched bench (`make eco1-bench`) | 13 of 13 runs, the `counters` run with a busy slot in the cycle of three subtractions and three clears | `eco1_9`, 911c1b4 |
+| locked bench on the patched RTL (`make eco1-bench-locked`) | fails exactly the version-field checks, as listed (11 runs) | `eco1_9`, 911c1b4 |
+| changed registers (`flow/eco_diff.py`) | exactly the 176 counter bits and 2 version payload bits; no clock gate enable | `eco1_9`, 911c1b4 |
+| ECO cells | 2,034 patch cells, 322 repair cells, 4 diodes (2,356 added by sign-off's count, at most 2,600); 564 base cells removed; 0 start cells moved or resized; 3,144 nets rerouted (sign-off's count 3,702, at most 4,650) | `eco1_9`, 911c1b4 |
+| ECO sign-off (`make eco1-signoff`) | SIGNOFF OPEN: `frozen`, `equiv`, `rtl`, `gatesim` (24 of 24), `bench`, `coverage`, `mutants` (28 of 30, 20 of 20), `drc`, `lvs`, `routing`, `power`, `ir`, `goals` and the rest pass; `slack` and `electrical` open on the base's `dram_dq` rows only | `eco1_9`, 911c1b4 |
+| setup after the ECO | every register path met in every mode: +0.217 ns slow (the counters), +2.551 ns fast, +2.157 ns typical | `eco1_9`, 911c1b4 |
+| hold after the ECO | +0.032 ns at worst (func and bist, fast corner) | `eco1_9`, 911c1b4 |
+| project checks on the ECO database (`make eco1-checks`) | insertion 2.107 to 3.413 ns, pass-through 7.92 and 9.05 cycles, read path, four-state, scan flush, utilization 58.86%, scan IR and workload IR pass; the power ratios miss, as in the base | `eco1_9`, 911c1b4 |
+| power after the ECO | idle 3.403, quarter 5.137, full load 8.978 mW: 37.9% and 57.2% (base 3.392, 5.121, 8.950 mW) | `eco1_9`, 911c1b4 |
+| gate-level `counters` run (`make eco1-gate-counters`) | pass on the final ECO netlist in 760 s; 25 failed checks on the base's netlist | scratch clone of 39b5d9f on `eco1_9`'s database |
+| views and pin list of the ECO database | 13 of 13 views; doc/pins.rst from `eco1_9` | `eco1_9`, 911c1b4 |
+| base run | the figures of `release_11` and `release_14`: setup -4.604 ns at the `dram_dq` read inputs only, hold +0.031 ns, 19,611 cells; stage outputs equal to `release_14`'s but `4_2_cts_func.odb` | `release_16`, 911c1b4 |
 
 ![ECO layout](doc/layout_eco1.png)
 
-The picture (flow/eco1_image.py at 566a2f2, from the GDS of run `eco1_7`)
-is the final layout of release 1.2: the patch cells in red, repair cells in
+The picture (flow/eco1_image.py, from the GDS of run `eco1_9`) is the
+final layout of release 1.2.1: the patch cells in red, repair cells in
 orange, the cells of `config_regs` that stay in lilac and the removed cells
 as outlines.
 
-The ECO's timing varies from run to run: on equal bases the ECO route parts
-between runs, and after the fix step the counters read -0.085 ns (`eco1_2`),
--0.030 ns (`eco1_7`) and, with the trial fix step of 83f7ff8, -0.21 ns
-(`eco1_8`), while trials on one route reached +0.032 and +0.038 ns
-(runs/final_11.rst). 83f7ff8 is reverted.
+The ECO's route still differs byte for byte from run to run on an equal
+base, but with the margin before it the counters' slack after the route
+was +0.199 ns in both `eco1_9` and the trial `eco1_11`, against -0.531 ns
+in every run of release 1.2's scripts; the fix step after the route now
+changes a few cells or none (runs/final_12.rst).
 
 Release 1.1 and 1.1.1 came before. The latest full record of the base alone is of release 1.1 (*Releases*,
 below): run `release_10`, one clean `make signoff` of commit 2e15a68, gives
@@ -213,13 +221,10 @@ recorded in runs/final_5.rst.
 
 ### Open
 
-- Release 1.2: six counter registers miss setup by up to 0.030 ns at the
-  slow corner in func and bist (run `eco1_7`), from the deframer's payload
-  register of `config_data[1]` through the counter subtractor. The ECO's
-  repair before the route meets setup on placement estimates and the route
-  takes about 0.5 ns from that; the fix step's buffering stops on RSZ-0074
-  in most rounds, and the ECO route and with it the result vary between
-  runs (-0.21 to +0.04 ns over runs and trials, runs/final_11.rst).
+- The ECO's margin before its route (0.9 ns of repair, 0.4 ns kept after
+  legalization) is sized on one base (`release_14`'s, equal to
+  `release_16`'s from the tree on); release 1.2's counters missed by up to
+  0.030 ns (run `eco1_7`) with the old margin (runs/final_11.rst).
 - A saturated counter with an event in a write's cycle is not tested by
   any bench run: only the busy-slot counter's events can be put in a
   write's cycle, and saturating it takes 65,535 busy slots, each with an
@@ -227,22 +232,26 @@ recorded in runs/final_5.rst.
   after the link move was never seen to fail.
 - The `counters` run is a sign-off extra bench, so sign-off's gate-level
   runs do not include it. `make eco1-gate-counters` runs it on a netlist
-  of the final ECO database (pass on run `eco1_7`'s in 741 s; 25 failed
-  checks on the base's final netlist), and `make signoff-eco1` runs it
-  after the ECO's checks.
+  of the final ECO database (pass on run `eco1_9`'s in 760 s and on
+  `eco1_7`'s in 741 s; 25 failed checks on the base's final netlist), and
+  `make signoff-eco1` runs it after the ECO's checks from 39b5d9f on;
+  release 1.2.1's own run (911c1b4) did not.
 - A write-back that reaches a module in the drop state is lost, and the
   host learns it only from a read after the resynchronization
   (*Fling-AMB specification*, Error counters). The `counters` run sends a
   write-back of 0xFFF0 and a read in the drop state, and checks that the
   read goes unanswered and the counter still reads 0xFFF0 after the
-  resynchronization. Seen to fail with configuration writes taken in the
-  drop state (6 failed checks) and with reads answered in it (1).
+  resynchronization (39b5d9f, after release 1.2.1). Seen to fail with
+  configuration writes taken in the drop state (6 failed checks) and with
+  reads answered in it (1).
 - Stage by stage, `release_14` and `release_15` (one flow, CPUs 0-7 and
   7-14) are equal in all 78 stage outputs; `release_13` of the same flow
   differs from them only in the tree's functional and shift hold databases
-  and is equal again from the BIST hold stage on, for a cause not traced.
-  The ECO's apply step is equal between `eco1_2` and `eco1_7` up to its
-  route and parts there (runs/final_11.rst; earlier repeats in
+  and is equal again from the BIST hold stage on, for a cause not traced;
+  `release_16` differs from `release_14` only in the tree's functional
+  hold database. The ECO's apply step is equal between runs up to its
+  route and parts there (`eco1_2` and `eco1_7`; `eco1_9` and `eco1_11`,
+  runs/final_11.rst and runs/final_12.rst; earlier repeats in
   runs/determinism.rst).
 - The `dram_dq` pad pins carry 10.36 to 10.39 pF against the 10 pF to
   which the kit's bidirectional pads are characterized (review finding P4),
@@ -250,7 +259,8 @@ recorded in runs/final_5.rst.
 - The read-data setup under the tool's port model (`tool:` rows, above).
 - The power ratios: idle 37.9% and quarter load 57.2% of full load in
   release 1.1 (3.392, 5.120 and 8.948 mW, final netlist of run
-  `release_10` with extracted parasitics), against 20% and 45%; 42.7% and
+  `release_10` with extracted parasitics) and in release 1.2.1 (3.403,
+  5.137 and 8.978 mW, run `eco1_9`), against 20% and 45%; 42.7% and
   61.0% in release 1.0.1. Four attempts are behind these figures: unit
   gating; the branch gates at the root of the tree
   (runs/power_tree_trial.rst); the refresh timers on a gate of their own
@@ -300,6 +310,7 @@ recorded in runs/final_5.rst.
 | 1.1 | 2e15a68 | `release_10` | SIGNOFF OPEN | the power-recovery clock structure (idle 37.9% and quarter load 57.2% of full load, against 42.7% and 61.0%), root gates in their rows' orientation, port skew held as sign-off measures it; the same open items as 1.0.1 |
 | 1.1.1 | 4b3ab76 | `release_11` | SIGNOFF OPEN | the RTL and constraints of 1.1 with the last hold stage (`flow/eco_mend.tcl`), which times every mode at each corner alone after the last edit: hold +0.031 ns at worst (shift, slow corner); the same open items as 1.1 |
 | 1.2 | 1caa1eb | `release_14` (base), `eco1_7` (ECO) | SIGNOFF OPEN (base), SIGNOFF OPEN (ECO) | the error counters' ECO on the layout of 1.1.1: a write with bit 16 set subtracts, an event in a write's cycle counts, version 0x02; 2,034 patch and 312 repair cells, none of the start cells moved; open: six counter registers miss setup by up to 0.030 ns at the slow corner, with the open items of 1.1.1 |
+| 1.2.1 | 911c1b4 | `release_16` (base), `eco1_9` (ECO) | SIGNOFF OPEN (base), SIGNOFF OPEN (ECO) | the ECO of 1.2 with 0.9 ns of repair margin before its route and `improve_placement` after each legalization: the counters meet setup by +0.217 ns, every register path is met, 2,034 patch and 322 repair cells, none of the start cells moved; open: only the open items of 1.1.1 (the `dram_dq` `tool:` rows, the pad load and the power ratios) |
 
 Git tags are not carried with the repository, so this table is the record
 of each release. A release is the layout and hand-off of its run of record:
@@ -307,8 +318,10 @@ the GDS with seal ring and fill, the views of `make views`, the pin list
 (doc/pins.rst) and the integration notes (doc/integration.rst). No release
 is signed off. `signoff run --release` was not run, because nothing may be
 open for it, and every miss of a release stands with its figure and cause
-in `signoff/pending` at its commit. Those of 1.2 are listed under *Open*
-above. Release 1.2 fails no item that release 1.1.1 passed but the setup of its own new logic (*Status*); release 1.1 fails no item that release 1.0.1 passed.
+in `signoff/pending` at its commit. Those of 1.2.1 are listed under *Open*
+above. Release 1.2.1 fails no item that release 1.1.1 passed; release 1.2
+failed only the setup of its own new logic; release 1.1 fails no item that
+release 1.0.1 passed.
 
 ## Layout of the repository
 
@@ -348,14 +361,18 @@ The Murphi models need the Debian package rumur.
 | `make eco1-patch` | `flow/eco_diff.py`: every register's next state of the base's and the new netlist compared by output net, a stop unless exactly the 176 counter bits and the version payload bits changed, and the patch of `config_regs` (`build/eco1/patch.json`) |
 | `make eco1-stage` | the ECO on the base's final database: apply, place, route, repair, the base's last hold stage over every mode and corner, fill and GDS, timing of every mode at each corner before and after, and the picture with the ECO's cells marked (`build/eco1/flow`) |
 | `make eco1-signoff`, `eco1-checks`, `eco1-views` | `signoff run` of `signoff/amb_chip_eco1.toml`, the project's checks on the ECO's database, and its hand-off views |
-| `make signoff-eco1` | `make signoff` of the base, then the ECO, its sign-off, its benches, checks and views |
+| `make eco1-gate-counters` | the patched bench's `counters` run on a netlist of the final ECO database (`ECO1_GATE_ODB` names another), with the power runs' gate-level build; about 12 min of simulation |
+| `make signoff-eco1` | `make signoff` of the base, then the ECO, its sign-off, its benches, checks and views, and the gate-level counters run |
 | `python3 flow/stage_checksums.py write build/flow` | a checksum of every stage output of a run, and `compare A B` names the first stage at which two runs part |
 | `make model` | the Murphi models (outside CI) |
 | `make image` | the layout picture of the placed design |
 
 `build/` holds every generated file. One clean `make signoff-eco1
-THREADS=8 CPUS=0-7` (run `release_14` with `eco1_7`, release 1.2) took
-4 h 0 min with a second such run on the other cores for most of it; run
+THREADS=8 CPUS=0-7` took 3 h 17 min (run `release_16` with `eco1_9`,
+release 1.2.1, with trials and CI on the other cores) and 4 h 0 min (run
+`release_14` with `eco1_7`, release 1.2, with a second such run on the
+other cores for most of it); the gate-level counters run that main adds
+to it takes about 25 min more (its build and 13 min of simulation); run
 `release_13` took 2 h 20 min of flow, sign-off and checks with ECO trials
 on the remaining cores, and the ECO after it (`eco1_2`: stage, sign-off,
 benches, checks and views) 1 h 14 min; run `release_12` took 2 h 23 min;
