@@ -1,3 +1,4 @@
+diff -ruN a/model/amb_model_pkg.sv b/model/amb_model_pkg.sv
 --- a/model/amb_model_pkg.sv
 +++ b/model/amb_model_pkg.sv
 @@ -37,7 +37,7 @@
@@ -5,7 +6,7 @@
    localparam logic [7:0] REG_ALIGNMENT = 8'h12;
  
 -  localparam logic [7:0] VERSION = 8'h01;
-+  localparam logic [7:0] VERSION = 8'h02;
++  localparam logic [7:0] VERSION = 8'h03;
  
    // calibration location and pattern
    localparam int CALIBRATION_LOCATION = (0 << 22) | (3 << 20) | (8191 << 7) | 127;
@@ -34,6 +35,91 @@
      function void add_event(event_kind_e kind, int frame, access_t access, logic [7:0] address,
                              logic [31:0] data);
        event_t item;
+diff -ruN a/tb/amb_tb.sv b/tb/amb_tb.sv
+--- a/tb/amb_tb.sv
++++ b/tb/amb_tb.sv
+@@ -153,6 +153,23 @@
+   end
+   assign dram_dq = return_enable ? return_data : 8'bz;
+ 
++  // The chip must not drive dram_dq at a read beat that it captures. A beat
++  // that the SDRAM drives alone reads back at the pins as the SDRAM's byte,
++  // so any other value at the capture edge comes from a second driver.
++  int dq_contentions = 0;
++
++  always @(posedge dram_rclk) begin
++    if (return_enable && dram_dq !== return_data) begin
++      dq_contentions++;
++      if (dq_contentions <= 20) begin
++        fail($sformatf("dram_dq reads %02h at the capture edge of a read beat of %02h: the chip drives it too", dram_dq,
++                       return_data));
++      end else begin
++        errors++;
++      end
++    end
++  end
++
+   //--------------------------------------------------------------------------
+   // Link transmitters: host southbound, downstream module northbound
+   //--------------------------------------------------------------------------
+@@ -972,6 +989,14 @@
+ 
+   // Reset, link training and latency calibration, as the host does at power-up
+   task automatic bring_up();
++    start_links();
++    finish_nb_training();
++    calibrate_dut();
++    if (downstream) calibrate_downstream();
++  endtask
++
++  // Reset, southbound training and the request for northbound training
++  task automatic start_links();
+     nb_state = NB_IGNORE;
+     nb_passing = 0;
+     nb_phase_offset = -1;
+@@ -1008,17 +1033,20 @@
+       config_write(ds_id, REG_CONTROL, 32'd3);
+       ds_mode = SEND_IDLE;
+       nb_passing = 1;
++    end else begin
++      config_write(dut_id, REG_CONTROL, 32'd1);
++      config_write(dut_id, REG_CONTROL, 32'd3);
++    end
++  endtask
++
++  task automatic finish_nb_training();
++    if (downstream) begin
+       await_nb_training(0);
+       dut_model.nb_trained = 1;
+       dut_model.nb_trained_known = 1;
+     end else begin
+-      config_write(dut_id, REG_CONTROL, 32'd1);
+-      config_write(dut_id, REG_CONTROL, 32'd3);
+       await_nb_training(1);
+     end
+-
+-    calibrate_dut();
+-    if (downstream) calibrate_downstream();
+   endtask
+ 
+   //--------------------------------------------------------------------------
+@@ -1063,6 +1091,7 @@
+     string report;
+     int memory_errors;
+     if (!functional_checks) begin
++      errors += sram_model_pkg::timing_errors;
+       if (errors == 0) $display("BENCH PASS");
+       else $display("BENCH FAIL %0d errors", errors);
+       $finish;
+@@ -1080,6 +1109,7 @@
+              now_ns(), checked_frames, checked_answers, missed_answers, sdram.read_count, sdram.write_count);
+     $display("refreshes rank 0 %0d rank 1 %0d, reads out of queue order %0d, southbound frames lost in retrains %0d",
+              sdram.refresh_count[0], sdram.refresh_count[1], reads_out_of_order(), sb_lost);
++    errors += sram_model_pkg::timing_errors;
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %0d errors", errors);
+     $finish;
+diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
 --- a/tb/amb_tb_runs.svh
 +++ b/tb/amb_tb_runs.svh
 @@ -72,6 +72,15 @@
@@ -52,7 +138,37 @@
      "modes": begin
        dut_id = 1;
        ds_id = 2;
-@@ -1461,6 +1470,207 @@
+@@ -79,6 +88,29 @@
+       nb_phase = 7.5;
+       watchdog_us = 700.0;
+     end
++    "init_writes": begin
++      downstream = 0;
++      dut_id = 4;
++    end
++    "return_reset_load": begin
++      // dram_clk rises on a falling core_clk edge, so dram_rclk rises 10.57 ns
++      // after it and 0.335 ns before the repeat_clk edge, on which a
++      // register of the core clock domain can assert the return domain's
++      // reset. A clear there falls inside the macros' hold window after a
++      // port A write edge.
++      downstream = 0;
++      dut_id = 5;
++      return_delay = 10.57;
++    end
++    "long_return": begin
++      downstream = 0;
++      dut_id = 6;
++      watchdog_us = 800.0;
++    end
++    "precharge_zero": begin
++      downstream = 0;
++      dut_id = 1;
++    end
+     default: ;
+   endcase
+ endfunction
+@@ -1461,6 +1493,489 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -251,16 +367,298 @@
 +  logic [31:0] value;
 +  config_read(REG_IDENTITY, value);
 +  $display("%.1f ns: identity register 0x%08h", now_ns(), value);
-+  if (value[15:8] != 8'h02 || value[2:0] != dut_id[2:0]) begin
-+    fail($sformatf("identity register 0x%08h, expected version 0x02 and module %0d", value, dut_id));
++  if (value[15:8] != VERSION || value[2:0] != dut_id[2:0]) begin
++    fail($sformatf("identity register 0x%08h, expected version 0x%02h and module %0d", value, VERSION,
++                   dut_id));
 +  end
++endtask
++
++//----------------------------------------------------------------------------
++// Queued writes, return-path reset at full load, long return, bank times
++//----------------------------------------------------------------------------
++
++// A write of this module, tag 0, queued during the initialization wait, then
++// writes of other modules at two in every three frames, within the host
++// contract, until (D - 0) mod 512 is well above 255, all before the mode
++// register set. Once calibration ends the write must be performed with its
++// own data, and a read of its address must return it.
++localparam int FOREIGN_WRITES = 280;
++
++task automatic init_writes_case();
++  int since;
++  int tag;
++  int index;
++  int loc;
++  int others[$];
++  realtime writes_done;
++  logic [63:0] data;
++  logic [63:0] found;
++  since = sdram.cycle;
++  for (int target = 0; target < 8; target++) if (target != dut_id) others.push_back(target);
++  start_links();
++  fork
++    finish_nb_training();
++    begin
++      $display("%.1f ns: write of this module with tag %0d, then %0d writes of other modules", now_ns(),
++               host_write_count, FOREIGN_WRITES);
++      if (host_write_count != 0) fail($sformatf("first write of the channel numbered %0d, not 0", host_write_count));
++      data = 64'h1A17_0000_0000_0000 | {32'd0, $urandom};
++      loc = location(0, 1, 4321, 17);
++      tag = next_tag();
++      send_frame(command_frame(write_command(dut_id, 0, 1, 4321, 17, tag), 32'd0));
++      send_frame(write_data_frame(data, tag));
++      for (int k = 0; k < FOREIGN_WRITES; k += 2) begin
++        logic [31:0] commands[2];
++        logic [63:0] values[2];
++        int tags[2];
++        for (int j = 0; j < 2; j++) begin
++          int number;
++          int rank_bank;
++          number = k + j;
++          rank_bank = (number / others.size()) % 8;
++          tags[j] = next_tag();
++          values[j] = {$urandom, $urandom};
++          commands[j] = write_command(others[number % others.size()], rank_bank >> 2, rank_bank & 3, 6000 + number,
++                                      number & 127, tags[j]);
++        end
++        send_frame(command_frame(commands[0], commands[1]));
++        foreach (values[j]) send_frame(write_data_frame(values[j], tags[j]));
++      end
++      writes_done = now_ns();
++      $display("%.1f ns: writes of other modules sent, D now %0d", now_ns(), dut_model.data_count);
++    end
++  join
++  calibrate_dut();
++
++  // the case needs every write in the initialization wait
++  await_mode_register(since);
++  foreach (sdram.log[i]) begin
++    if (sdram.log[i].cycle >= since && sdram.log[i].name == "MODE" && sdram.log[i].time_ns < writes_done) begin
++      fail("MODE REGISTER SET came before the writes of other modules ended");
++    end
++  end
++  await_sdram_ready();
++
++  // the queued write, then a read of its address
++  send(command_frame(read_command(dut_id, 0, 1, 4321, 17), 32'd0), index);
++  slot_watch[index + dut_model.read_latency] = 1;
++  drain(dut_model.read_latency + nb_offset + 3);
++  if (sdram_command_cycle("WRITE", loc) < 0) begin
++    fail("the write queued before calibration was never performed");
++  end else begin
++    found = sdram.memory.exists(loc) ? sdram.memory[loc] : initial_content(loc);
++    if (found != data) fail($sformatf("the write queued before calibration stored %016h, sent %016h", found, data));
++    else $display("%.1f ns: the write queued before calibration was performed with its own data", now_ns());
++  end
++  if (!slot_frames.exists(index + dut_model.read_latency) ||
++      slot_frames[index + dut_model.read_latency][3:0] != HEADER_READ_DATA ||
++      slot_frames[index + dut_model.read_latency][67:4] != data) begin
++    fail("the read of the address of the queued write did not return its data");
++  end else begin
++    $display("%.1f ns: the read returned the queued write's data %016h", now_ns(), data);
++  end
++endtask
++
++// Full load with a read of this module in every frame, so that port A of
++// the read-return buffer writes on 2 of every 12 dram_rclk edges while
++// completed reads wait for their slots, and return-path resets at several
++// frame distances. The macro model checks port A setup and hold, and every
++// read answered with data must carry its own data. The reads that queue
++// during a recalibration take about 15 frames to catch up, so the resets
++// come at least 18 frames apart; closer ones fill a queue of 8.
++task automatic return_reset_load();
++  int latency;
++  int turn;
++  latency = dut_model.read_latency;
++  config_write(dut_id, REG_READ_LATENCY, 32'd20);
++  drain(2);
++  turn = 0;
++  $display("%.1f ns: full load, return delay %.2f ns", now_ns(), return_delay);
++  for (int gap = 27; gap >= 18; gap--) begin
++    for (int i = 1; i < gap; i++) begin
++      read_burst(dut_id, (turn % 8) >> 2, turn % 4, $urandom_range(8190), $urandom_range(127));
++      turn++;
++    end
++    $display("%.1f ns: return-path reset at full load after %0d frames of reads", now_ns(), gap);
++    config_write(dut_id, REG_RESET, 32'd4);
++
++    // host rule 8: no access to the module in the nine frames after the reset
++    drain(9);
++  end
++  for (int i = 0; i < 24; i++) begin
++    read_burst(dut_id, (turn % 8) >> 2, turn % 4, $urandom_range(8190), $urandom_range(127));
++    turn++;
++  end
++  drain(dut_model.read_latency + nb_offset + 4);
++  config_write(dut_id, REG_READ_LATENCY, latency);
++  $display("%.1f ns: %0d port A setup or hold misses in the macros", now_ns(), sram_model_pkg::timing_errors);
++endtask
++
++// Read of rank 0 bank k and write of rank 1 bank k in one command frame,
++// each write's data frame first, at return delays over one SDRAM cycle.
++// Each write's beat 0 is the complement of the read's beat 7, so a chip
++// that drives beat 0 while it captures beat 7 changes the byte it takes.
++task automatic read_write_pairs(int round);
++  int reads[12];
++  int locs[12];
++  int write_locs[12];
++  int returned;
++  int spacing_min;
++  int spacing_max;
++  returned = 0;
++  for (int pair = 0; pair < 12; pair++) begin
++    int bank;
++    int row;
++    int column;
++    int tag;
++    logic [63:0] data;
++    logic [63:0] content;
++    bank = pair % 4;
++    row = 7000 + 16 * round + pair;
++    column = pair;
++    content = initial_content(location(0, bank, row, column));
++    while (content[63:56] inside {8'h00, 8'hFF}) begin
++      row += 1000;
++      content = initial_content(location(0, bank, row, column));
++    end
++    locs[pair] = location(0, bank, row, column);
++    write_locs[pair] = location(1, bank, row, column);
++    data = {$urandom, $urandom};
++    data[7:0] = ~content[63:56];
++    tag = next_tag();
++    send_frame(write_data_frame(data, tag));
++    send(command_frame(read_command(dut_id, 0, bank, row, column), write_command(dut_id, 1, bank, row, column, tag)),
++         reads[pair]);
++    slot_watch[reads[pair] + dut_model.read_latency] = 1;
++    drain(6);
++  end
++  drain(dut_model.read_latency + nb_offset + 3);
++
++  // every read with its own data, and the READ to WRITE spacing seen
++  spacing_min = 99;
++  spacing_max = 0;
++  foreach (reads[pair]) begin
++    int key;
++    int read_cycle;
++    int write_cycle;
++    key = reads[pair] + dut_model.read_latency;
++    if (slot_frames.exists(key) && slot_frames[key][3:0] == HEADER_READ_DATA &&
++        slot_frames[key][67:4] == initial_content(locs[pair])) begin
++      returned++;
++    end else if (slot_frames.exists(key)) begin
++      fail($sformatf("read of %s before a WRITE returned %021h", location_name(locs[pair]), slot_frames[key]));
++    end else begin
++      fail($sformatf("slot of the read of %s never seen", location_name(locs[pair])));
++    end
++    read_cycle = sdram_command_cycle("READ", locs[pair]);
++    write_cycle = sdram_command_cycle("WRITE", write_locs[pair]);
++    if (read_cycle >= 0 && write_cycle > read_cycle) begin
++      if (write_cycle - read_cycle < spacing_min) spacing_min = write_cycle - read_cycle;
++      if (write_cycle - read_cycle > spacing_max) spacing_max = write_cycle - read_cycle;
++    end
++  end
++  $display("%.1f ns: %0d of 12 reads followed by a WRITE returned their own data, READ to WRITE %0d to %0d cycles",
++           now_ns(), returned, spacing_min, spacing_max);
++endtask
++
++task automatic long_return_case(int round);
++  real delays[3] = '{19.0, 22.0, 26.0};
++  config_write(dut_id, REG_READ_LATENCY, 32'd20);
++  foreach (delays[i]) begin
++    drain(dut_model.read_latency + nb_offset + 4);
++    return_delay = delays[i];
++    $display("%.1f ns: CL %0d, return delay %.1f ns", now_ns(), dut_model.cas_latency, return_delay);
++    wait_core_cycles(8);
++    config_write(dut_id, REG_RESET, 32'd4);
++    drain(12);
++    read_write_pairs(3 * round + i);
++  end
++  drain(dut_model.read_latency + nb_offset + 4);
++  return_delay = 4.0;
++endtask
++
++// Same-bank ACTIVATE spacing at the pins with the bank times of the timing
++// register, a t_rp of 0 taken as one cycle
++task automatic check_bank_cycles(int since);
++  int rcd;
++  int rp;
++  int after[3];
++  int last_activate[8];
++  int last_column[8];
++  int checked;
++  string kind[3] = '{"", "READ", "WRITE"};
++  rcd = dut_model.t_rcd > 0 ? dut_model.t_rcd : 1;
++  rp = dut_model.t_rp > 0 ? dut_model.t_rp : 1;
++  after[1] = rcd + 8 + rp;
++  after[2] = rcd + 7 + dut_model.t_wr + rp;
++  foreach (last_activate[b]) begin
++    last_activate[b] = -1;
++    last_column[b] = 0;
++  end
++  checked = 0;
++  foreach (sdram.log[i]) begin
++    int b;
++    if (sdram.log[i].cycle < since) continue;
++    b = sdram.log[i].rank * 4 + ((sdram.log[i].loc >> 20) & 3);
++    if (sdram.log[i].name == "READ") last_column[b] = 1;
++    if (sdram.log[i].name == "WRITE") last_column[b] = 2;
++    if (sdram.log[i].name != "ACTIVATE") continue;
++    if (last_activate[b] >= 0 && last_column[b] != 0) begin
++      checked++;
++      if (sdram.log[i].cycle - last_activate[b] < after[last_column[b]]) begin
++        fail($sformatf("ACTIVATE of rank %0d bank %0d %0d cycles after the one of its %s, expected at least %0d",
++                       b >> 2, b & 3, sdram.log[i].cycle - last_activate[b], kind[last_column[b]],
++                       after[last_column[b]]));
++      end
++    end
++    last_activate[b] = sdram.log[i].cycle;
++    last_column[b] = 0;
++  end
++  $display("%.1f ns: %0d bank cycles checked against %0d cycles after a READ and %0d after a WRITE", now_ns(), checked,
++           after[1], after[2]);
++  if (checked == 0) fail("no bank cycle seen at the pins");
++endtask
++
++// A t_rp of 0, written before initialization ends, with writes and reads of
++// one bank one after another, against rule 3, and the calibration write and
++// read of rank 0 bank 3. The SDRAM model takes a part with a tRP of 12 ns,
++// which one cycle covers.
++task automatic precharge_zero_case();
++  int since;
++  since = sdram.cycle;
++  sdram.t_rp_ns = 12.0;
++  bring_up();
++  foreach (sdram.log[i]) begin
++    if (sdram.log[i].cycle >= since && sdram.log[i].name == "MODE") fail("MODE REGISTER SET before the timing write");
++  end
++  config_write(dut_id, REG_TIMING, {17'd0, 4'd7, 3'd2, 3'd0, 3'd2, 2'd2});
++  await_sdram_ready();
++
++  $display("%.1f ns: writes and reads of rank 0 bank 1 one after another, t_rp 0", now_ns());
++  exempt(36);
++  for (int round = 0; round < 4; round++) begin
++    int tags[2];
++    int row;
++    row = 900 + 2 * round;
++    foreach (tags[k]) begin
++      tags[k] = next_tag();
++      send_frame(write_data_frame({$urandom, $urandom}, tags[k]));
++    end
++    send_frame(command_frame(write_command(dut_id, 0, 1, row, round, tags[0]),
++                             read_command(dut_id, 0, 1, row, round)));
++    send_frame(command_frame(read_command(dut_id, 0, 1, row, round),
++                             write_command(dut_id, 0, 1, row + 1, round, tags[1])));
++    drain(4);
++  end
++  drain(dut_model.read_latency + nb_offset + 4);
++  check_bank_cycles(since);
 +endtask
 +
 +//----------------------------------------------------------------------------
  // Runs
  //----------------------------------------------------------------------------
  
-@@ -1658,6 +1868,16 @@
+@@ -1658,6 +2173,43 @@
        bring_up_with_first_access();
        traffic(16, 45, 35, 1);
      end
@@ -274,95 +672,167 @@
 +      check_version();
 +      counter_saturation();
 +    end
++    "init_writes": begin
++      init_writes_case();
++    end
++    "return_reset_load": begin
++      bring_up();
++      await_sdram_ready();
++      return_reset_load();
++    end
++    "long_return": begin
++      bring_up();
++      await_sdram_ready();
++      long_return_case(0);
++
++      // CL 3 goes into the mode register, so it needs a new initialization
++      host_mode = SEND_ZERO;
++      dut_listening = 0;
++      sb_check = 0;
++      nb_state = NB_IGNORE;
++      bring_up();
++      config_write(dut_id, REG_TIMING, {17'd0, 4'd7, 3'd2, 3'd2, 3'd2, 2'd3});
++      sdram.cas_latency = 3;
++      await_sdram_ready();
++      long_return_case(1);
++    end
++    "precharge_zero": begin
++      precharge_zero_case();
++    end
      default: fail($sformatf("unknown run %s", name));
    endcase
  endtask
---- a/tb/counter_probe.sv
-+++ b/tb/counter_probe.sv
-@@ -0,0 +1,86 @@
-+// Error counter write probe
-+`timescale 1ns/1ps
+diff -ruN a/tb/sdram_model.sv b/tb/sdram_model.sv
+--- a/tb/sdram_model.sv
++++ b/tb/sdram_model.sv
+@@ -27,6 +27,7 @@
+   localparam real T_REFRESH = 7800.0;
+   localparam int T_MRD = 2;
+   localparam int INIT_CYCLES = 6875;
++  localparam real T_POWER_UP = 100000.0;
+   localparam real EPSILON = 0.01;
+ 
+   typedef enum int {
+@@ -45,6 +46,9 @@
+   } command_record_t;
+ 
+   real access_time_ns = 5.0;
 +
-+// Bound into config_regs by the ECO bench targets only. The sign-off bench
-+// may not reach inside the design, so design.json never lists this file.
-+module counter_probe (
-+  input logic        clk,
-+  input logic        rst_n,
-+  input logic        config_write,
-+  input logic [7:0]  config_address,
-+  input logic [31:0] config_data,
-+  input logic [10:0] events,
-+  input logic [15:0] counter [11]
-+);
++  // A run may fit a part whose tRP is shorter than the default one
++  real t_rp_ns = T_RP;
+   int errors = 0;
+   int cas_latency = 2;
+ 
+@@ -194,7 +198,7 @@
+     data_end_cycle = first_beat + 7;
+     data_end_read = !write;
+     if (write) begin
+-      bank_ready[rank][bank] = now + 7 * period_estimate() + T_WR + T_RP;
++      bank_ready[rank][bank] = now + 7 * period_estimate() + T_WR + t_rp_ns;
+       if (now + 7 * period_estimate() + T_WR - bank_activate[rank][bank] + EPSILON < T_RAS) fail("WRITE breaks tRAS");
+       write_active = 1;
+       write_loc = loc;
+@@ -206,7 +210,7 @@
+     end else begin
+       logic [63:0] data;
+       data = memory.exists(loc) ? memory[loc] : initial_content(loc);
+-      bank_ready[rank][bank] = now + 8 * period_estimate() + T_RP;
++      bank_ready[rank][bank] = now + 8 * period_estimate() + t_rp_ns;
+       if (now + 8 * period_estimate() - bank_activate[rank][bank] + EPSILON < T_RAS) fail("READ breaks tRAS");
+       for (int beat = 0; beat < 8; beat++) read_beat[first_beat + beat] = data[8 * beat +: 8];
+       read_count++;
+@@ -216,6 +220,7 @@
+ 
+   realtime previous_edge = 0;
+   realtime clock_period = 14.54;
++  realtime clock_start = 0;
+ 
+   function automatic realtime period_estimate();
+     return clock_period;
+@@ -232,6 +237,12 @@
+       fail($sformatf("command %03b to both ranks at once", code));
+       return;
+     end
++    // The data sheet's power-up wait is a time from the first dram_clk edge,
++    // whatever the clock period
++    if ((!cs_n[0] && state[0] == POWER_UP || !cs_n[1] && state[1] == POWER_UP) && now - clock_start < T_POWER_UP) begin
++      fail($sformatf("command %03b %.1f ns after dram_clk started, before the 100 us power-up wait ends", code,
++                     now - clock_start));
++    end
+     for (int rank = 0; rank < 2; rank++) begin
+       if (cs_n[rank]) continue;
+       if (state[rank] == POWER_UP && cke_cycles < INIT_CYCLES) begin
+@@ -247,12 +258,12 @@
+           if (!addr[10]) begin
+             if (now - bank_activate[rank][ba] + EPSILON < T_RAS) fail("PRECHARGE breaks tRAS");
+             bank_open[rank][ba] = 0;
+-            bank_ready[rank][ba] = now + T_RP;
++            bank_ready[rank][ba] = now + t_rp_ns;
+           end else begin
+             for (int bank = 0; bank < 4; bank++) begin
+               if (bank_open[rank][bank] && now - bank_activate[rank][bank] + EPSILON < T_RAS) fail("PRECHARGE ALL breaks tRAS");
+               bank_open[rank][bank] = 0;
+-              if (bank_ready[rank][bank] < now + T_RP) bank_ready[rank][bank] = now + T_RP;
++              if (bank_ready[rank][bank] < now + t_rp_ns) bank_ready[rank][bank] = now + t_rp_ns;
+             end
+             if (state[rank] == POWER_UP) state[rank] = PRECHARGED;
+           end
+@@ -302,6 +313,8 @@
+   always @(posedge clk) begin
+     realtime now;
+     now = $realtime;
++    // a clock that stopped in reset starts again here
++    if (previous_edge == 0 || now - previous_edge > 1.5 * clock_period) clock_start = now;
+     if (previous_edge > 0) clock_period = now - previous_edge;
+     previous_edge = now;
+     cycle++;
+diff -ruN a/tb/sram_2p_model.sv b/tb/sram_2p_model.sv
+--- a/tb/sram_2p_model.sv
++++ b/tb/sram_2p_model.sv
+@@ -6,6 +6,9 @@
+   // may access the macros from any loaded state, so the bench clears it there.
+   bit check_collisions = 0;
+ 
++  // Setup and hold misses on the functional pins of port A, over all macros
++  int timing_errors = 0;
 +
-+  string test_name = "";
-+  longint cycle = 0;
-+  int clears = 0;
-+  int subtractions = 0;
+ endpackage
+ 
+ module RM_IHPSG13_2P_256x32_c2_bm_bist (
+@@ -131,4 +134,36 @@
+     end
+   end
+ 
++  // Port A setup and hold. The slow-corner Liberty asks up to 0.85 ns of
++  // setup and of hold on the enables, address and data. A change in the
++  // time step of the edge is the zero-delay norm and meets both; any other
++  // change that close to a rising A_CLK makes the write undefined.
++  localparam real A_SETUP_NS = 0.85;
++  localparam real A_HOLD_NS = 0.85;
 +
-+  // check state of the last counter write
-+  bit pending = 0;
-+  int pending_index;
-+  logic [15:0] pending_expected;
++  realtime a_edge_time = -1.0;
++  realtime a_change_time = -1.0;
 +
-+  initial void'($value$plusargs("test=%s", test_name));
-+
-+  function automatic logic [15:0] write_result(logic [15:0] count, logic [31:0] data, logic event_now);
-+    logic [15:0] result;
-+    if (!data[16]) result = 0;
-+    else if (count == 16'hFFFF && data[15:0] != 16'hFFFF) result = 16'hFFFF;
-+    else if (data[15:0] > count) result = 0;
-+    else result = count - data[15:0];
-+    if (event_now && result != 16'hFFFF) result++;
-+    return result;
++  function automatic void timing_miss(string what, realtime gap);
++    sram_model_pkg::timing_errors++;
++    if (sram_model_pkg::timing_errors <= 20) begin
++      $display("BENCH FAIL %.3f ns %m: port A %s, %.3f ns between A_CLK and a change of its inputs", $realtime, what,
++               gap);
++    end
 +  endfunction
 +
-+  always @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      cycle = 0;
-+      pending = 0;
-+    end else begin
-+      cycle++;
-+
-+      // compare the counter written in the cycle before
-+      if (pending && counter[pending_index] !== pending_expected) begin
-+        $display("BENCH FAIL %.1f ns: counter 0x%02h reads 0x%04h after its write, expected 0x%04h", $realtime,
-+                 8'h08 + pending_index, counter[pending_index], pending_expected);
-+      end
-+      pending = 0;
-+
-+      // a write to a counter, with or without its event
-+      if (config_write && config_address >= 8'h08 && config_address <= 8'h12) begin
-+        pending_index = config_address - 8'h08;
-+        pending_expected = write_result(counter[pending_index], config_data, events[pending_index]);
-+        pending = 1;
-+        if (events[pending_index]) begin
-+          string form;
-+          if (config_data[16]) begin
-+            subtractions++;
-+            form = "subtraction";
-+          end else begin
-+            clears++;
-+            form = "clear";
-+          end
-+          $display("PROBE %.1f ns, core cycle %0d: %s of counter 0x%02h at 0x%04h (data 0x%08h) %s, 0x%04h next",
-+                   $realtime, cycle, form, config_address, counter[pending_index], config_data,
-+                   "with its event in the same cycle", pending_expected);
-+        end
-+      end
++  always @(posedge A_CLK) begin
++    if (a_change_time >= 0 && $realtime > a_change_time && $realtime - a_change_time < A_SETUP_NS) begin
++      timing_miss("setup", $realtime - a_change_time);
 +    end
++    a_edge_time = $realtime;
 +  end
 +
-+  // The counters run sends each form with an event in the write cycle once
-+  // to this module and once as a broadcast
-+  final begin
-+    $display("PROBE %0d clears and %0d subtractions with an event in the write cycle", clears, subtractions);
-+    if (test_name == "counters" && (clears < 2 || subtractions < 2)) begin
-+      $display("BENCH FAIL %0d clears and %0d subtractions with an event in the write cycle, expected 2 each",
-+               clears, subtractions);
++  always @(A_MEN or A_WEN or A_ADDR or A_DIN or A_BM) begin
++    if (a_edge_time >= 0 && $realtime > a_edge_time && $realtime - a_edge_time < A_HOLD_NS) begin
++      timing_miss("hold", $realtime - a_edge_time);
 +    end
++    a_change_time = $realtime;
 +  end
 +
-+endmodule
-+
-+bind config_regs counter_probe u_counter_probe (.*);
+ endmodule
