@@ -5,11 +5,12 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/amb_chip.toml
 
-.PHONY: all ci test signoff-function signoff-function-eco1 signoff clean
+.PHONY: all ci test signoff-function signoff clean
 
 all: place
 
 -include tb/tb.mk
+-include flow/sources.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include flow/power/power.mk
@@ -18,19 +19,14 @@ all: place
 -include flow/power/ir.mk
 -include flow/views.mk
 -include tests/idle_clocks/idle_clocks.mk
--include flow/eco1.mk
 
 # sign-off groups that need only the sources
-signoff-function:
+signoff-function: sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
-# design and bench of the ECO's patched copy
-signoff-function-eco1: eco1-sources
-	signoff run signoff/amb_chip_eco1.toml --only design,bench --out build/eco1/signoff_ci -j $(THREADS)
-
-# continuous integration: function checks and the idle clock check, the ECO's
-# patched bench, then the flow through placement
-ci: signoff-function check-idle-clocks signoff-function-eco1 place signoff-early
+# continuous integration: function checks, the idle clock check, every bench
+# run at queue depths 8 and 24, then the flow through placement
+ci: signoff-function check-idle-clocks bench-depths place signoff-early
 
 test: ci
 
@@ -40,7 +36,7 @@ test: ci
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k bench insertion scan-flush project-checks views || status=1; \
+	$(MAKE) -k bench bench-depths insertion scan-flush project-checks views || status=1; \
 	$(MAKE) scan-ir SCAN_IR_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) power-budget POWER_ODB=build/flow/6_final.odb POWER_DIR=build/power_final \
 	    POWER_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef || status=1; \
@@ -48,6 +44,7 @@ signoff: final
 	    POWER_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) power-breakdown POWER_ODB=build/flow/6_final.odb POWER_DIR=build/power_final \
 	    POWER_SPEF=build/signoff/parasitics/typ_1p20V_25C.spef || status=1; \
+	$(MAKE) gate-extra || status=1; \
 	$(MAKE) checksums || status=1; \
 	exit $$status
 

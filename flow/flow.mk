@@ -23,7 +23,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 gplace: $(FLOW_DIR)/3_1_gplace.odb
 place: $(FLOW_DIR)/3_place.odb place-reports check-floorplan
 
-$(FLOW_DIR)/1_synth.v: flow/synth.tcl flow/rtl_files.f $(RTL_FILES)
+$(FLOW_DIR)/1_synth.v: flow/synth.tcl flow/rtl_files.f $(SRC_DIR)/.patched $(RTL_FILES)
 	mkdir -p $(FLOW_REPORTS)
 	$(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
 	cat $(FLOW_REPORTS)/synth_stat.txt

@@ -1,1 +1,1 @@
-rtl/*.sv
+build/src/rtl/*.sv

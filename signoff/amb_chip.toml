@@ -1,6 +1,8 @@
 # Fling-AMB sign-off configuration
 include = "signoff/amb_chip.limits.toml"
-design = "design.json"
+
+# The patched copy that make sources builds, with its own design file
+design = "build/src/design.json"
 
 # the flow's stage folder; -D flow_dir=... points a run at another build
 [vars]
@@ -10,6 +12,14 @@ flow_dir = "build/flow"
 synth = "$flow_dir/1_synth.v"
 odb = "$flow_dir/6_final.odb"
 gds = "$flow_dir/6_final.gds"
+
+# The runs beyond the bench's twelve, one extra bench each
+[[extra_bench]]
+top = "amb_tb"
+files = ["build/src/model/amb_model_pkg.sv", "build/src/tb/sdram_model.sv", "build/src/tb/amb_tb.sv"]
+inc = ["build/src/tb"]
+plusargs = ["+test=counters", "+test=init_writes", "+test=return_reset_load", "+test=long_return", "+test=precharge_zero"]
+timescale = "1ns/1ps"
 
 # functional mode first, so it is the main mode
 [[mode]]
@@ -27,7 +37,7 @@ sdc = ["constraints/bist.sdc"]
 # The model adds a port collision check to the kit's behavioural core
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_2p_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+model = ["build/src/tb/sram_2p_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Pad ring timing views, at the core voltage of each standard-cell corner
 [[corner]]
@@ -76,13 +86,18 @@ reason = "Gray-coded FIFO pointers into two-flop synchronizers; synthesis merges
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_dram_io.return_calibrated"]
-reason = "calibration status of the return domain, a level that changes once per calibration, into a two-flop synchronizer"
+reason = "calibration status of the return domain, a level that changes once per calibration, into two-flop synchronizers on the rising and on the falling core_clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.return_hold"]
+reason = "the return-path hold, a core_clk level of sixteen cycles, into the first stage of the return domain's reset synchronizer, whose two dram_rclk stages assert and release the return reset on a dram_rclk edge, so the read-return buffer's port A changes only after an edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.bist_mode", "u_core.sb_retrain_hold", "u_core.nb_retrain_hold", "u_core.return_hold"]
+from = ["rst_n", "u_core.bist_mode", "u_core.sb_retrain_hold", "u_core.nb_retrain_hold"]
 modes = ["func"]
-reason = "each domain's reset is asserted asynchronously and released through its own reset synchronizer; retrain and return holds assert the receive and return resets the same way"
+reason = "a chip reset, the BIST select and a retrain hold assert the reset of the domains they stop at once and release it through each domain's own reset synchronizer; what these domains hold is not used after such a reset, since a chip reset and BIST restart the function and a retrain discards the receive FIFO and trains the link again"
 
 [[crossing]]
 scheme = "qualified"

@@ -6,23 +6,23 @@ IDLE_VERILATOR := $(subst -j 4,-j $(THREADS),$(TB_VERILATOR))
 
 .PHONY: check-idle-clocks check-idle-clocks-mutant
 
-# Build the locked bench with the checker bound into amb_core, then count
+# Build the patched bench with the checker bound into amb_core, then count
 # the clocks over the idle run's idle window
-check-idle-clocks:
+check-idle-clocks: $(SRC_DIR)/.patched
 	@mkdir -p $(IDLE_BUILD)/design
-	@echo "idle clocks: building the bench on rtl/files.f"
-	$(IDLE_VERILATOR) --Mdir $(IDLE_BUILD)/design/obj -o amb_tb $(TB_FILES) -f rtl/files.f $(TB_KIT_MODELS) \
+	@echo "idle clocks: building the bench on the patched sources"
+	$(IDLE_VERILATOR) --Mdir $(IDLE_BUILD)/design/obj -o amb_tb $(TB_FILES) -f $(SRC_DIR)/files.f $(TB_KIT_MODELS) \
 		$(IDLE_SOURCES) > $(IDLE_BUILD)/design/build.log 2>&1 || (tail -40 $(IDLE_BUILD)/design/build.log; exit 1)
 	tests/idle_clocks/idle_clocks.sh $(IDLE_BUILD)/design $(TB_PERIOD_NS)
 
 # Hold u_return_gate's enable at 1 in a copy of dram_io and require the
 # check to fail on it
-check-idle-clocks-mutant:
+check-idle-clocks-mutant: $(SRC_DIR)/.patched
 	@mkdir -p $(IDLE_BUILD)/mutant
-	sed 's/\.enable      (return_enable),/.enable      (1'"'"'b1),/' rtl/dram_io.sv > $(IDLE_BUILD)/mutant/dram_io.sv
-	@diff rtl/dram_io.sv $(IDLE_BUILD)/mutant/dram_io.sv | grep -q "1'b1" \
+	sed 's/\.enable      (return_enable),/.enable      (1'"'"'b1),/' $(SRC_DIR)/rtl/dram_io.sv > $(IDLE_BUILD)/mutant/dram_io.sv
+	@diff $(SRC_DIR)/rtl/dram_io.sv $(IDLE_BUILD)/mutant/dram_io.sv | grep -q "1'b1" \
 		|| (echo "idle clocks: FAIL the mutant was not applied"; exit 1)
-	sed 's|^rtl/dram_io.sv$$|$(IDLE_BUILD)/mutant/dram_io.sv|' rtl/files.f > $(IDLE_BUILD)/mutant/files.f
+	sed 's|^$(SRC_DIR)/rtl/dram_io.sv$$|$(IDLE_BUILD)/mutant/dram_io.sv|' $(SRC_DIR)/files.f > $(IDLE_BUILD)/mutant/files.f
 	@grep -qx "$(IDLE_BUILD)/mutant/dram_io.sv" $(IDLE_BUILD)/mutant/files.f \
 		|| (echo "idle clocks: FAIL the files list does not name the mutant"; exit 1)
 	@echo "idle clocks: building the bench on the mutant (u_return_gate enable tied to 1)"
