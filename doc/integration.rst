@@ -170,9 +170,11 @@ and a 6.5 ns edge that no SDRAM gives. A capture delayed to meet that model
 would take the next beat on a real board, so those sign-off items stay open
 (see *Open items*), and a timing check of the read path with the SDRAM's own
 edge stands in for them. Route ``dram_rclk`` so that the read data window
-above holds at the pins. Any further delay of the return clock, even over a
-whole SDRAM cycle, is absorbed by calibration, which measures the whole round
-trip.
+above holds at the pins. A further delay of the return clock of up to 26 ns
+between ``dram_clk`` and ``dram_rclk`` at the pins, over a whole SDRAM cycle
+too, is absorbed by calibration, which measures the whole round trip. Past
+one SDRAM cycle of delay, set a read latency of at least 12 with CL 3
+(*Fling-AMB specification*, Sizes and margins).
 
 Note that every bidirectional pad of the kit is characterized to 10 pF, and
 the ``dram_dq`` pad pin carries up to 10.39 pF with its own capacitance and
@@ -237,11 +239,11 @@ module is powered.
 
 After ``rst_n`` rises in functional mode, the sequence is:
 
-1. The chip raises ``dram_cke``, waits 6,875 SDRAM cycles (100 us at
-   137.5 MHz, with no margin), and initializes both ranks.
+1. The chip raises ``dram_cke``, waits 7,000 SDRAM cycles (101.8 us at
+   137.5 MHz, at least 100 us up to 140 MHz), and initializes both ranks.
 2. It writes and reads back its calibration pattern, which sets the return
    path against the command counter. Commands that arrive meanwhile wait in
-   the queue.
+   the queue, with their write data, however long the channel writes on.
 3. The host sends the training pattern southbound for at least 64 frames,
    then idle frames. Every module locks its southbound link in turn.
 4. The host sets ``last_module`` in the last module, then its ``nb_train``
@@ -291,23 +293,23 @@ It sends at most one SDRAM access per frame time, averaged over eight frames
 per command frame. Within this contract the command queue never holds more
 than eight accesses. A
 command that finds the queue full, or a second read in one command frame, is
-dropped and counted. The full list of rules, with those on banks, write data
-and configuration reads, is in *Fling-AMB specification*, Host contract.
+dropped and counted. The full list of rules, with those on banks, write data,
+configuration reads and the accesses after a return-path reset, is in
+*Fling-AMB specification*, Host contract.
 
 Error counters
 --------------
 
-Release 1.2 changes how a write acts on the eleven error counters
-(*Fling-AMB interface*, Error counter writes), so that you can keep exact
-totals without losing the events between a read and its clear. It is an
-ECO on the layout of release 1.1.1, which is release 1.1 with a last hold
-stage and the same RTL, and the pins, pads and board model are unchanged.
+Since release 1.2 a write acts on the eleven error counters as *Fling-AMB
+interface*, Error counter writes, gives, so that you can keep exact totals
+without losing the events between a read and its clear.
 
 To tell the chips apart, read the identity register (address 0x00) of each
-module. Its bits 15:8 read 0x02 on release 1.2 and 0x01 on every earlier
-release. A channel can hold modules of both.
+module. Its bits 15:8 read 0x03 on release 1.3, 0x02 on releases 1.2 and
+1.2.1 and 0x01 on every earlier release. A channel can hold modules of
+each.
 
-To collect a counter on release 1.2:
+To collect a counter on release 1.2 or later:
 
 1. Read the counter with a configuration read to its module.
 2. Add the reading *r* to your total for that counter.
@@ -361,9 +363,9 @@ macro access can fall in the cycle next to a change of its BIST enable.
      - memory BIST
 
 Memory BIST starts when ``rst_n`` rises with ``bist_en`` high. ``bist_done``
-rises 2,566 core cycles (18.7 us) later, and ``bist_fail`` rises with it or
-earlier if a macro failed. Both stay until the next reset. To leave BIST,
-drive ``rst_n`` low, clear ``bist_en`` and release ``rst_n``.
+rises 2,566 core cycles (18.7 us) after ``rst_n`` rises, and ``bist_fail``
+rises with it or earlier if a macro failed. Both stay until the next reset.
+To leave BIST, drive ``rst_n`` low, clear ``bist_en`` and release ``rst_n``.
 
 In scan mode every domain is clocked from ``ref_clk`` at 20 MHz and the
 resets are held off. The eight chains use the lane pins, so the links carry

@@ -6,9 +6,9 @@ signal pin and register, and the outcome wherever two requests can meet on
 one address or resource. Frame formats, timing and behaviour are in
 *Fling-AMB specification*.
 
-The document describes release 1.2. Release 1.1, and release 1.1.1, which
-has the same RTL, differ from it only in the writes of the error counters
-and in the version field, as noted where they apply.
+The document describes release 1.3. Releases 1.1 and 1.1.1 differ from
+releases 1.2 and later in the writes of the error counters, and each
+release has its own version field, as noted where they apply.
 
 Pins
 ----
@@ -243,29 +243,33 @@ registers. All registers take their reset values from the functional reset.
    * - 0x00
      - identity
      - read
-     - 2:0 ``module_id`` as sampled after reset, 15:8 version (0x02 in
-       release 1.2, 0x01 in release 1.1 and earlier)
+     - 2:0 ``module_id`` as sampled after reset, 15:8 version (0x03 in
+       release 1.3, 0x02 in releases 1.2 and 1.2.1, 0x01 in release 1.1 and
+       earlier)
    * - 0x01
      - control
      - read, write
      - 0 ``last_module`` (0). 1 ``nb_train``, write only: a one makes a
-       last module send 64 training patterns northbound. It reads as zero
+       last module send 64 training patterns northbound. It reads as zero.
+       ``nb_train`` has no effect while ``last_module`` is 0, and one write
+       may set both
    * - 0x02
      - read latency
      - read, write
-     - 4:0 ``read_latency`` in northbound frames (16)
+     - 4:0 ``read_latency`` in northbound frames (16), which must be 1 to 31
    * - 0x03
      - SDRAM timing
      - read, write
      - 1:0 ``cas_latency`` (2), 4:2 ``t_rcd`` (2), 7:5 ``t_rp`` (2),
        10:8 ``t_wr`` (2), 14:11 ``t_rfc`` (7), all in SDRAM cycles. Every
        value is stored, but only a ``cas_latency`` of 2 or 3 works, and a
-       ``t_rcd`` of 0 acts as 1
+       ``t_rcd`` of 0 acts as 1. ``t_wr`` must be 1 or more
    * - 0x04
      - refresh
      - read, write
      - 9:0 ``refresh_interval`` in units of 8 SDRAM cycles (64), valid from
-       5 to 65 with the default ``t_rfc``
+       5 to 65 with the default ``t_rfc``. A new value applies at each
+       rank's next timer reload
    * - 0x05
      - reset
      - write, self-clearing
@@ -392,13 +396,15 @@ order is free, wherever two requests can meet.
      - outcome
    * - write-data buffer, ports A and B
      - deframer write of entry *D*, scheduler read of entry *n*
-     - never the same address in one cycle. Entry *n* is read only while
-       (*D* - *n*) mod 512 is 1 to 255, one cycle after its ACTIVATE, and *D*
-       rises the cycle after the write, so a read comes at least two cycles
-       after its entry was written. The entry is written again only 512 data
-       frames later. Reads of entries *D* - 1 to *D* - 255 and the write of
-       entry *D* are different addresses or, by entry bit 8, different
-       macros. After a resynchronization *D* restarts at 0, but a read
+     - never the same address in one cycle. Entry *n* is read one cycle
+       after its write's ACTIVATE, which needs the write marked in the queue,
+       and the mark needs (*D* - *n*) mod 512 of 1 to 255 once. *D* rises
+       the cycle after the buffer write, so a read comes at least two cycles
+       after its entry was written. A data frame that falls on the entry of
+       a marked write still in the queue is not written, so the entry is
+       written again only after its write has been issued. The write of
+       entry *D* and a read of a marked entry are therefore different
+       addresses or, by entry bit 8, different macros. After a resynchronization *D* restarts at 0, but a read
        already started happens within one cycle of its ACTIVATE, and the
        next data frame is at least one frame later. In the drop state no data
        frame is written and *D* stops
@@ -414,7 +420,8 @@ order is free, wherever two requests can meet.
        written again only 512 reads later, against at most 32 reads between
        queuing and release. A calibration read writes nothing, and a read
        whose post was lost to a return-path reset never writes its entry
-       late. Two live entries that share a macro address differ in bit 8, so
+       late. A return-path reset is asserted on a ``dram_rclk`` edge, so
+       it changes no entry but that of a read in flight. Two live entries that share a macro address differ in bit 8, so
        they are in different macros
    * - write-data buffer output
      - the read for the next write and the beats of the current burst

@@ -52,7 +52,7 @@ The resets are ``core_rst_n`` (the core synchronizer output, for the phase
 flop, the divider flops, the buffers and ``mbist``), ``func_rst_n``
 (``core_rst_n`` held while BIST runs, for the functional units),
 ``sb_rst_n``, ``nb_rst_n`` and ``return_rst_n``. The return domain reset is
-asserted from ``return_hold``.
+asserted from ``return_hold`` on a ``dram_rclk`` edge.
 
 ``amb_core`` forms ``scan_shift`` (``test_mode & scan_en``). It is the test
 enable of every clock gate in ``amb_core``, and it goes to the
@@ -274,14 +274,20 @@ Command queue
 
 ``cmd_queue`` to ``dram_sched``: ``head_valid``, ``head`` (the fields above
 packed as one 33-bit entry ``{write, rank, bank, row, column, index}``),
-``second_valid`` and ``second``. From ``dram_sched``: ``pop_head`` and
+``second_valid`` and ``second``, with ``head_data`` and ``second_data``, the
+data marks of the two entries. From ``dram_sched``: ``pop_head`` and
 ``pop_second`` (at most one per cycle, driven in the core cycle with ``phase``
 low).
 
-``deframer`` to ``dram_sched``: ``data_count`` (9 bits, *D*, which increments
+``deframer`` to ``cmd_queue``: ``data_count`` (9 bits, *D*, which increments
 the cycle after the write-data buffer write, so the entry is complete when
-the scheduler sees it), and ``data_count_clear`` with the resynchronization,
-which blocks write issue in its cycle.
+the queue sees it). Each queue entry keeps a data mark, set at the push or
+in any later cycle in which (*D* - *n*) mod 512 lies in 1 to 255 for a write,
+and moved with the entry. ``cmd_queue`` also drives ``data_entry_held``, high
+while a marked write in the queue has *D* mod 512 = *n*, which blocks the
+write-data buffer write of that frame. ``deframer`` to ``dram_sched``:
+``data_count_clear`` with the resynchronization, which blocks write issue in
+its cycle.
 
 ``dram_sched`` to ``amb_core``: ``sched_busy``, for the scheduler gate. It is
 high whenever the scheduler has work (initialization, calibration,
@@ -329,10 +335,19 @@ return-path reset), which goes to ``dram_sched`` and the status register.
 
 ``config_regs`` sends the ``return_reset`` pulse to both ``dram_sched``, which
 stops issuing and recalibrates, and ``dram_io``, which stretches it into
-``return_hold`` (eight core cycles). ``amb_core`` asserts the return domain
-reset from ``return_hold`` and releases it through ``u_return_reset_sync``,
-which is clocked from the ungated return clock, so that the domain leaves
-reset while the return clock gate is closed.
+``return_hold`` (sixteen core cycles). ``u_return_reset_sync``, clocked from
+the ungated return clock, takes ``return_hold`` into its first stage, so it
+asserts and releases the return domain reset on ``dram_rclk`` edges, and the
+domain leaves reset while the return clock gate is closed. ``rst_n`` and the
+BIST select assert it at once.
+
+``dram_io`` also synchronizes the return domain's calibration flag on the
+falling core edge and gives ``calibrated_lead``, set with ``calibrated``
+when the flag arrived in the first half of the core cycle. ``dram_sched``
+counts core cycles from the calibration read's ACTIVATE to ``calibrated``,
+and with ``calibrated_lead`` sets ``long_return`` when the count exceeds
+4 × (tRCD + CL) + 50 half cycles. ``long_return`` adds one cycle to the
+READ-to-WRITE spacing.
 
 ``nb_framer`` owns the completion table. It clears a flag on a
 ``release_push`` of a read, with ``release_entry``, and sets one on

@@ -211,10 +211,14 @@ up to four frames before or after its command.
 
 A module stores every write-data frame at write-data buffer entry *D* mod 512,
 whoever it belongs to, then increments *D*. A write command for this module
-with sequence number *n* = *C* is queued with *n*, and it may be issued once
-entry *n* holds its data, which is when (*D* - *n*) mod 512 lies between 1
-and 255. A module never takes another module's data, since each entry belongs
-to exactly one write of the channel and is reused only 512 writes later.
+with sequence number *n* = *C* is queued with *n*. The queue marks the write
+once entry *n* holds its data, which is when (*D* - *n*) mod 512 lies between
+1 and 255, and the write may be issued from then on, however many channel
+writes pass it while it waits (for the end of calibration, for example). A
+write-data frame that falls on the entry of a marked write that still waits,
+512 writes later, is not stored. A module therefore never takes another
+module's data, since each entry belongs to exactly one write of the channel
+while it is needed.
 
 A command tag that differs from *C* mod 8, or a data tag that differs from
 *D* mod 8, is a tag mismatch, whichever module the write belongs to. The
@@ -237,7 +241,7 @@ Configuration packets
    * - 3
      - broadcast: every module takes a write or resynchronization packet
    * - 5:4
-     - operation: ``00`` write, ``01`` read, ``10`` resynchronization, ``11`` reserved
+     - operation: ``00`` write, ``01`` read, ``10`` resynchronization, ``11`` reserved, ignored
    * - 15:8
      - register address
    * - 47:16
@@ -306,7 +310,8 @@ after the write's latest copy and after the last resynchronization. Answers to
 copies sent before the last resynchronization are still checked against the
 expected data, but they confirm nothing. Replaying only the unconfirmed
 accesses can put an older write to an address after a newer one (*Protocol
-models*, C7).
+models*, C7). A replayed read returns what its address holds, which can be
+the data of a later write that was performed before the resynchronization.
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -351,6 +356,10 @@ channel:
 7. A write to an address is sent only after every earlier read of that
    address has been answered with data. Otherwise a read that misses its slot
    and is replayed returns the newer data (*Protocol models*, C4).
+8. No access to a module in the nine frames that follow the frame that
+   carries its return-path reset. The scheduler stops for up to 5.5 frames
+   after the reset, and accesses that arrive meanwhile can fill the queue
+   (*Sizes and margins*, Queue occupancy).
 
 After an error the host follows *Host recovery*. A command that finds the
 queue full is dropped, counted, and puts its module in the drop state. Under
@@ -431,9 +440,10 @@ frame that falls due then is dropped and counted as a busy slot.
 
 With ``last_module`` set, ``nb_tx`` sends zeros until ``nb_train`` is written,
 then 64 training patterns, then idle frames or this module's own frames, at
-the southbound frame phase. A local frame that falls due while training
-patterns are sent is dropped and counted as a busy slot. The last module
-ignores ``nb_rx`` and counts no alignment errors on it.
+the southbound frame phase. A local frame that falls due before ``nb_train``
+is written or while training patterns are sent is dropped and counted as a
+busy slot. The last module ignores ``nb_rx`` and counts no alignment errors
+on it.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -462,7 +472,9 @@ the receive domain in reset for eight core cycles, resets the FIFO's read
 side, and releases the domain through its reset synchronizer. ``link_rx``
 trains again on the pattern that the host (southbound) or the last module
 (northbound, after ``nb_train``) sends, and the FIFO restarts at the retained
-boundary. The status register shows the link as trained once reading has
+boundary. The host sends at least 64 training patterns after the retrain
+write, as at the first training (northbound, it writes ``nb_train`` of the
+last module). The status register shows the link as trained once reading has
 restarted.
 
 While a receive domain is in reset, its lanes are ignored and its FIFO
@@ -497,7 +509,9 @@ reaches the repeat register, so a module's release frame depends only on its
 link timing, which the host's training read measures.
 
 The command queue is a FIFO of ``QUEUE_DEPTH`` entries. The scheduler sees its
-first two entries.
+first two entries. Command 0 of a frame is pushed, or the queue flushed by a
+resynchronization, at the second core edge after the ``half_clk`` edge that
+launches the frame's last UI on ``sb_tx``, and command 1 one core edge later.
 
 SDRAM
 -----
@@ -530,7 +544,8 @@ tWR of 15 ns, tRFC of 70 ns and CAS latency 2.
    * - READ to READ, WRITE to WRITE, WRITE to READ
      - 8
    * - READ to WRITE
-     - 8 + CL + 1, 11 (one idle bus cycle)
+     - 8 + CL + 1, 11 (one idle bus cycle), or 8 + CL + 2 after a long
+       round trip (*Calibration*)
    * - AUTO REFRESH to ACTIVATE in the same rank
      - tRFC, 7
    * - MODE REGISTER SET to next command
@@ -541,11 +556,13 @@ spacing is kept between ACTIVATE commands. Only one READ or WRITE can be
 pending at a time, because the next ACTIVATE comes at least eight cycles later
 and tRCD is at most seven.
 
-A ``t_rcd`` of 0 is taken as 1. A ``t_rp`` or ``t_rfc`` of 0 gives the
-shortest wait the counters allow, one cycle. ``cas_latency`` must be 2 or 3
-and written before initialization ends, because it goes into the mode register
-once. Write the timing register only while no access is outstanding, since a
-new value applies at once to the counters of accesses in progress.
+A ``t_rcd`` or ``t_rp`` of 0 is taken as 1, in the bank times and in
+initialization. A ``t_rfc`` of 0 gives the shortest wait the counter allows,
+one cycle. ``t_wr`` must be 1 or more.
+``cas_latency`` must be 2 or 3 and written before initialization ends,
+because it goes into the mode register once. Write the timing register only
+while no access is outstanding, since a new value applies at once to the
+counters of accesses in progress.
 
 At most one command is issued per SDRAM cycle. In every cycle without a
 command, both ``dram_cs_n`` are high (DESELECT, which has the effect of a NOP),
@@ -596,11 +613,12 @@ Refresh
 ~~~~~~~
 
 A prescaler divides the SDRAM clock by 8, and each rank has a refresh timer
-in those units (refresh register, default 64, so 512 cycles or 7.45 us). The
-prescaler and timers start at the end of initialization, one SDRAM cycle
-after MODE REGISTER SET. Rank 0's first refresh is due a full interval later
-and rank 1's half an interval later, so rank 1 goes first and the ranks stay
-half an interval apart. A timer reloads when it expires, whatever the delay of
+in those units (refresh interval *I* in the refresh register, default 64, so
+512 cycles or 7.45 us). The prescaler and timers start at the end of
+initialization, one SDRAM cycle after MODE REGISTER SET. Rank 0's first
+refresh is due a full interval later and rank 1's floor(*I* / 2) + 1
+prescaler units later, so rank 1 goes first and the ranks stay about half an
+interval apart. A timer reloads when it expires, whatever the delay of
 the refresh, so the average rate is exact.
 
 When a rank's refresh is due, no new access of that rank starts. Once all its
@@ -619,13 +637,14 @@ Initialization
 ~~~~~~~~~~~~~~
 
 After the core reset ends in functional mode, the scheduler raises
-``dram_cke`` and issues DESELECT for 6,875 SDRAM cycles, then issues to both
-ranks PRECHARGE ALL, two AUTO REFRESH commands, and MODE REGISTER SET (burst
+``dram_cke`` and issues DESELECT for 7,000 SDRAM cycles, then issues to both
+ranks PRECHARGE ALL, two AUTO REFRESH commands, and MODE REGISTER SET with
+``dram_ba`` 0 and ``dram_addr`` 0x023 at CL 2 or 0x033 at CL 3 (burst
 length 8, sequential, CAS latency from the timing register, burst writes),
-observing tRP, tRFC and tMRD. The wait is exactly 100 us at 137.5 MHz. At a
-``ref_clk`` period of 7.27 ns, as the testbench and the constraints use, it is
-99.96 us, so the 100 us of the SDRAM data sheet is met only at the nominal
-frequency and with no margin.
+observing tRP, tRFC and tMRD. The wait is 101.8 us at 137.5 MHz and 101.8 us
+at the ``ref_clk`` period of 7.27 ns that the testbench and the constraints
+use. It meets the 100 us of the SDRAM data sheet for any ``ref_clk`` up to
+140.0 MHz, 1.8% above the rated frequency.
 
 ``dram_dqm`` goes low and ``sdram_ready`` (status register) rises tMRD after
 MODE REGISTER SET. The calibration write follows at once (below). Commands
@@ -785,26 +804,45 @@ sends no completion, so no completion flag is set by it.
 
 Calibration runs after initialization and after every return-path reset.
 During calibration no queued read or write is issued, and refresh goes on.
-Because calibration measures the whole round trip, any return-clock delay is
-absorbed, including a delay over a whole SDRAM cycle.
+Because calibration measures the whole round trip, a return-clock delay of up
+to 26 ns (1.8 SDRAM cycles) between ``dram_clk`` and ``dram_rclk`` at the
+pins is absorbed, including a delay over a whole SDRAM cycle.
+
+Calibration also times the round trip for the bus spacing. The scheduler
+counts core cycles from the calibration read's ACTIVATE until ``calibrated``,
+which ``dram_io`` synchronizes on both core clock edges, so the count has a
+step of half a core cycle. A count more than 50 half cycles beyond
+4 × (tRCD + CL), a return-clock delay over about 14.5 ns in the testbench
+(one SDRAM cycle), marks the round trip as long. After a long round trip a
+READ is followed by a WRITE one cycle later than otherwise (*Timing*),
+because the read's last beat is still on the pins when the WRITE would drive
+beat 0 two cycles after that beat left the SDRAM. In the testbench a
+delay up to 18 ns works without the extra cycle, so the mark has about 3.5 ns
+of margin there. On silicon the pad and clock-tree delays shift the mark and
+the collision on the pins by different amounts, which is not analysed.
 
 Return-path reset
 ~~~~~~~~~~~~~~~~~
 
 The return-path reset bit (*Fling-AMB interface*, Registers) gives a one-cycle
-pulse. ``dram_io`` stretches it into ``return_hold``, high for eight core
-cycles. ``return_hold`` asserts the ``dram_rclk`` domain reset at once, and the
-domain is released through its own synchronizer. While it is high, the core
-side of both return FIFOs is cleared, ``calibrated`` is cleared and new posts
-are ignored.
+pulse. ``dram_io`` stretches it into ``return_hold``, high for sixteen core
+cycles. The return domain's reset synchronizer takes ``return_hold`` on
+``dram_rclk``, so the domain enters reset two ``dram_rclk`` edges after the
+hold rises and leaves it two edges after the hold falls. Because the reset is
+asserted on a ``dram_rclk`` edge, port A of the read-return buffer changes
+only after an edge, and a return-path reset never changes an entry other than
+that of a read in flight. The completions and data of reads that completed
+before the pulse are kept. While ``return_hold`` is high, the core side of
+both return FIFOs is cleared, ``calibrated`` is cleared and new posts are
+ignored.
 
 On the pulse, the scheduler stops issuing queued accesses at once, waits 32
 SDRAM cycles, so that the return domain is out of reset before the next
 post, and then calibrates again. A pulse during calibration restarts it. A
 pulse during initialization only resets the return domain, since calibration
 follows anyway. A READ whose ACTIVATE was issued before the pulse still goes
-out. Its post is lost, so it never writes its entry, and it is answered not
-ready.
+out. Its post or its completion is lost, so it is answered not ready, and at
+most its own entry is written.
 
 The reset clears every enable term of the return clock gate, so the gate
 closes and stays closed through the 32 SDRAM cycles. The domain's reset
@@ -856,18 +894,14 @@ idle frames, in every slot.
 Read latency
 ~~~~~~~~~~~~
 
-A read needs the read latency of *Sizes and margins* to carry data. Shorter
-values give these results:
+``read_latency`` must be 1 to 31. A read needs the read latency of *Sizes
+and margins* to carry data. Shorter values give these results:
 
 .. list-table::
    :header-rows: 1
 
    * - *L*
      - result
-   * - 0
-     - the list head has passed at its first check, so no frame is sent in
-       any slot and a read-not-ready frame is counted, for configuration
-       reads too
    * - 1 to 10
      - configuration reads are answered. Reads may be answered not ready,
        and with 1 every read is, since no access completes within a frame
@@ -911,7 +945,7 @@ outputs keep their reset values while the forwarded clocks run. The
 read-return buffer's port A clock multiplexer selects ``core_clk`` in BIST
 mode, so that port is tested at core speed.
 
-``bist_done`` rises 2,566 core cycles (18.7 us) after the core reset ends.
+``bist_done`` rises 2,566 core cycles (18.7 us) after ``rst_n`` rises.
 ``bist_fail`` rises two cycles after the first mismatch, at the latest
 together with ``bist_done``. Both stay until the next reset. To return to
 functional mode, hold ``rst_n`` low, clear ``bist_en``, and release ``rst_n``.
@@ -1280,8 +1314,9 @@ Scheduler cost
 
 An access's cost is the spacing from its ACTIVATE to the next one. The base
 cost is 8 cycles, which is also the cost of a WRITE followed by a READ. A READ
-followed by a WRITE costs 11, for its idle bus cycle. An access followed by
-one to the same bank costs 13 after a write and 12 after a read.
+followed by a WRITE costs 11, for its idle bus cycle, and 12 after a long
+round trip (*Calibration*). An access followed by one to the same bank costs
+13 after a write and 12 after a read.
 
 Rule 3 keeps two accesses to one bank at least four frames apart. Accesses
 received in four consecutive frames therefore all go to different banks. Two
@@ -1295,17 +1330,19 @@ is 64 cycles. A READ followed by a WRITE happens at most four times in eight
 accesses, which adds at most 4 × 3 = 12 cycles, and a same-bank succession
 adds at most 5. Eight accesses cost at most 64 + 12 + 5 = 81 cycles, leaving
 15 of the 96. With CL 3 a READ followed by a WRITE costs 12, and the total is
-at most 85, leaving 11. Over longer stretches rule 2 and the data frames set
-the pace. A command frame carries at most one read and each write takes a
-data frame, so a READ and WRITE pair takes two frames (24 cycles) of the
-channel against a cost of at most 11 + 8 = 19.
+at most 85, leaving 11. A long round trip adds one cycle to each READ
+followed by a WRITE, so the totals are 85 and 89, leaving 11 and 7. Over
+longer stretches rule 2 and the data frames set the pace. A command frame
+carries at most one read and each write takes a data frame, so a READ and
+WRITE pair takes two frames (24 cycles) of the channel against a cost of at
+most 13 + 8 = 21.
 
 A refresh holds its rank for at most one bank time (13 cycles) and tRFC
 (7 cycles) from the last ACTIVATE, 20 cycles where the next access would have
-waited 8, so it adds at most 12 cycles. The ranks refresh half an interval
-(256 cycles, 2.7 times eight frames) apart, so at most one refresh falls in
-any eight frames, and the time between two refreshes leaves at least
-2.7 × 11 = 29 spare cycles against the 12. The scheduler therefore keeps up
+waited 8, so it adds at most 12 cycles. The ranks refresh at least
+248 cycles, 2.6 times eight frames, apart (*Refresh*), so at most one refresh
+falls in any eight frames, and the time between two refreshes leaves at least
+18 spare cycles (248 / 96 × 7) against the 12. The scheduler therefore keeps up
 with the host under rules 1 to 3, with CL 2 or 3.
 
 Queue occupancy
@@ -1329,7 +1366,26 @@ queue and no head of the queue waiting more than 127 SDRAM cycles. It covers
 host patterns that repeat every four frames only, and the derivation above
 covers the rest, such as the eight accesses in four frames. At full load the
 ``workload`` run gives a ``read_return_cycles`` of 24 at both depth 8 and
-depth 24 (``make bench-depth``).
+depth 24 (``make bench-depths``).
+
+A return-path reset stops the scheduler for at most 66 SDRAM cycles at CL 3
+(5.5 frames) from the reset pulse to the first queued ACTIVATE: 33 to the
+calibration write's ACTIVATE (the 32-cycle wait and one cycle for the check),
+13 to the calibration read's (*Timing*), 18 to the read's completion as in
+*Read latency* below, and 2 to leave calibration and issue. A return-clock
+delay over one cycle adds one, 67 cycles. A refresh in the
+stop lengthens it by at most 8 cycles, which the 12 cycles of a refresh in
+*Scheduler cost* already cover. The data of every write sent before the reset
+arrives within the stop (rule 4). Because nothing is queued or issued
+meanwhile, the scheduler meets the later accesses as if the stop were absent
+and they had come 66 cycles, less than six frames, earlier. Rule 8 keeps the
+reset frame and the nine frames after it, ten frames in all, free of
+accesses to the module, so with six frames taken off for the stop, four
+empty frames still separate the later accesses from the earlier ones. Eight
+consecutive frames across the gap then hold at most four frames with
+accesses, and two accesses to one bank stay at least four frames apart, so
+rules 1 to 4 hold for the whole sequence and the queue holds at most eight
+accesses, as above.
 
 Read latency
 ~~~~~~~~~~~~
@@ -1347,10 +1403,18 @@ the buffer write and the completion synchronizer). That is 13 + 65 + 19 + 12 +
 5 = 114 SDRAM cycles, or 9.5 frames. With CL 3 it is 13 + 68 + 19 + 13 + 5 =
 118 cycles, or 9.8 frames.
 
+A return-clock delay over one cycle, up to the 26 ns that calibration
+absorbs, adds one cycle to the return path, and the long round trip adds one
+to each of the three reads ahead. With CL 2 that gives 13 + 68 + 19 + 12 + 6
+= 118 cycles, or 9.8 frames, and with CL 3 13 + 71 + 19 + 13 + 6 = 122
+cycles, or 10.2 frames.
+
 The framer checks the flag one frame before the release frame, which comes
 *L* frames after the first northbound boundary after queuing, so *L* - 1
-frames must cover 9.8 frames. Every module's read latency must therefore be
-at least 11 frames. The host sets the modules nearer to it higher, so that
+frames must cover the figures above. A read latency of 11 frames is therefore
+enough with CL 2 and 3 at a return-clock delay of up to one cycle, and with
+CL 2 at any delay that calibration absorbs. Every module's read latency must
+therefore be at least 11 frames, or 12 with CL 3 and a longer delay. The host sets the modules nearer to it higher, so that
 every module answers in the same slot. The register's 5 bits allow 31 frames.
 
 Each frame releases at most one read or configuration read, so at most
