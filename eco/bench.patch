@@ -168,7 +168,7 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
      default: ;
    endcase
  endfunction
-@@ -1461,6 +1493,489 @@
+@@ -1461,6 +1493,500 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -377,21 +377,22 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
 +// Queued writes, return-path reset at full load, long return, bank times
 +//----------------------------------------------------------------------------
 +
-+// A write of this module, tag 0, queued during the initialization wait, then
-+// writes of other modules at two in every three frames, within the host
-+// contract, until (D - 0) mod 512 is well above 255, all before the mode
-+// register set. Once calibration ends the write must be performed with its
-+// own data, and a read of its address must return it.
++// Two writes of this module, tags 0 and 1, queued during the initialization
++// wait, so that they wait as the queue's head and second entry, then writes
++// of other modules at two in every three frames, within the host contract,
++// until (D - 1) mod 512 is well above 255, all before the mode register set.
++// Once calibration ends each write must be performed with its own data, and
++// a read of its address must return it.
 +localparam int FOREIGN_WRITES = 280;
 +
 +task automatic init_writes_case();
 +  int since;
-+  int tag;
-+  int index;
-+  int loc;
++  int tags[2];
++  int index[2];
++  int locs[2];
 +  int others[$];
 +  realtime writes_done;
-+  logic [63:0] data;
++  logic [63:0] data[2];
 +  logic [63:0] found;
 +  since = sdram.cycle;
 +  for (int target = 0; target < 8; target++) if (target != dut_id) others.push_back(target);
@@ -399,30 +400,34 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
 +  fork
 +    finish_nb_training();
 +    begin
-+      $display("%.1f ns: write of this module with tag %0d, then %0d writes of other modules", now_ns(),
-+               host_write_count, FOREIGN_WRITES);
++      $display("%.1f ns: writes of this module with tags %0d and %0d, then %0d writes of other modules", now_ns(),
++               host_write_count, host_write_count + 1, FOREIGN_WRITES);
 +      if (host_write_count != 0) fail($sformatf("first write of the channel numbered %0d, not 0", host_write_count));
-+      data = 64'h1A17_0000_0000_0000 | {32'd0, $urandom};
-+      loc = location(0, 1, 4321, 17);
-+      tag = next_tag();
-+      send_frame(command_frame(write_command(dut_id, 0, 1, 4321, 17, tag), 32'd0));
-+      send_frame(write_data_frame(data, tag));
++      foreach (data[w]) begin
++        data[w] = 64'h1A17_0000_0000_0000 | {24'd0, 8'(w), $urandom};
++        tags[w] = next_tag();
++      end
++      locs[0] = location(0, 1, 4321, 17);
++      locs[1] = location(1, 2, 4322, 18);
++      send_frame(command_frame(write_command(dut_id, 0, 1, 4321, 17, tags[0]),
++                               write_command(dut_id, 1, 2, 4322, 18, tags[1])));
++      foreach (data[w]) send_frame(write_data_frame(data[w], tags[w]));
 +      for (int k = 0; k < FOREIGN_WRITES; k += 2) begin
 +        logic [31:0] commands[2];
 +        logic [63:0] values[2];
-+        int tags[2];
++        int foreign_tags[2];
 +        for (int j = 0; j < 2; j++) begin
 +          int number;
 +          int rank_bank;
 +          number = k + j;
 +          rank_bank = (number / others.size()) % 8;
-+          tags[j] = next_tag();
++          foreign_tags[j] = next_tag();
 +          values[j] = {$urandom, $urandom};
 +          commands[j] = write_command(others[number % others.size()], rank_bank >> 2, rank_bank & 3, 6000 + number,
-+                                      number & 127, tags[j]);
++                                      number & 127, foreign_tags[j]);
 +        end
 +        send_frame(command_frame(commands[0], commands[1]));
-+        foreach (values[j]) send_frame(write_data_frame(values[j], tags[j]));
++        foreach (values[j]) send_frame(write_data_frame(values[j], foreign_tags[j]));
 +      end
 +      writes_done = now_ns();
 +      $display("%.1f ns: writes of other modules sent, D now %0d", now_ns(), dut_model.data_count);
@@ -439,23 +444,29 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
 +  end
 +  await_sdram_ready();
 +
-+  // the queued write, then a read of its address
-+  send(command_frame(read_command(dut_id, 0, 1, 4321, 17), 32'd0), index);
-+  slot_watch[index + dut_model.read_latency] = 1;
++  // the queued writes, then a read of each address
++  send(command_frame(read_command(dut_id, 0, 1, 4321, 17), 32'd0), index[0]);
++  send(command_frame(read_command(dut_id, 1, 2, 4322, 18), 32'd0), index[1]);
++  foreach (index[w]) slot_watch[index[w] + dut_model.read_latency] = 1;
 +  drain(dut_model.read_latency + nb_offset + 3);
-+  if (sdram_command_cycle("WRITE", loc) < 0) begin
-+    fail("the write queued before calibration was never performed");
-+  end else begin
-+    found = sdram.memory.exists(loc) ? sdram.memory[loc] : initial_content(loc);
-+    if (found != data) fail($sformatf("the write queued before calibration stored %016h, sent %016h", found, data));
-+    else $display("%.1f ns: the write queued before calibration was performed with its own data", now_ns());
-+  end
-+  if (!slot_frames.exists(index + dut_model.read_latency) ||
-+      slot_frames[index + dut_model.read_latency][3:0] != HEADER_READ_DATA ||
-+      slot_frames[index + dut_model.read_latency][67:4] != data) begin
-+    fail("the read of the address of the queued write did not return its data");
-+  end else begin
-+    $display("%.1f ns: the read returned the queued write's data %016h", now_ns(), data);
++  foreach (locs[w]) begin
++    int key;
++    key = index[w] + dut_model.read_latency;
++    if (sdram_command_cycle("WRITE", locs[w]) < 0) begin
++      fail($sformatf("write %0d queued before calibration was never performed", w));
++    end else begin
++      found = sdram.memory.exists(locs[w]) ? sdram.memory[locs[w]] : initial_content(locs[w]);
++      if (found != data[w]) begin
++        fail($sformatf("write %0d queued before calibration stored %016h, sent %016h", w, found, data[w]));
++      end else begin
++        $display("%.1f ns: write %0d queued before calibration was performed with its own data", now_ns(), w);
++      end
++    end
++    if (!slot_frames.exists(key) || slot_frames[key][3:0] != HEADER_READ_DATA || slot_frames[key][67:4] != data[w]) begin
++      fail($sformatf("the read of the address of queued write %0d did not return its data", w));
++    end else begin
++      $display("%.1f ns: the read returned queued write %0d's data %016h", now_ns(), w, data[w]);
++    end
 +  end
 +endtask
 +
@@ -658,7 +669,7 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
  // Runs
  //----------------------------------------------------------------------------
  
-@@ -1658,6 +2173,43 @@
+@@ -1658,6 +2184,43 @@
        bring_up_with_first_access();
        traffic(16, 45, 35, 1);
      end
