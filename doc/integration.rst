@@ -11,9 +11,9 @@ and what the hand-off contains. Pins and registers are specified in
 with its edge, clock and budget is listed in *Fling-AMB pin list*.
 
 The chip is not signed off. The figures below are those of run
-``release_10``, the layout of release 1.1, unless a row names another run.
+``release_17``, the layout of release 1.3, unless a row names another run.
 Every register path meets setup and hold in every mode at every corner
-(worst setup +0.325 ns and worst hold +0.016 ns, both at the slow corner),
+(worst setup +0.034 ns and worst hold +0.042 ns, both at the slow corner),
 and the misses that still stand are listed under *Open items*.
 
 Hand-off views
@@ -384,19 +384,19 @@ no traffic in scan.
      - ``nb_rx_data[3:0]``
      - ``sb_tx_data[3:0]``
 
-The chains hold 368 or 369 flops each, 2,950 in all. In shift every input is timed 1.0 to
+The chains hold 373 or 374 flops each, 2,987 in all. In shift every input is timed 1.0 to
 10.0 ns and every output -1.0 to 10.0 ns against ``scan_clk``. To leave scan,
 drive ``rst_n`` low, clear ``test_mode`` and release ``rst_n``.
 
 Power and IR drop
 -----------------
 
-The table gives run ``release_10`` at the typical corner on the final
+The table gives run ``release_17`` at the typical corner on the final
 netlist with extracted parasitics, from the testbench's workload runs. Core
 power is that of ``make power-budget``: cells, macros and the input pads'
 drive of core nets, with the pad cells left out. The static IR drop of each
 rail is that of ``make workload-ir``, with 1.25 times the power of the cells
-and macros (3.34, 5.07 and 8.90 mW) on the core grid. The SRAM power comes
+and macros (4.41, 6.61 and 11.43 mW) on the core grid. The SRAM power comes
 from the macro's typical Liberty view only, so the figures are estimates.
 
 .. list-table::
@@ -407,44 +407,32 @@ from the macro's typical Liberty view only, so the figures are estimates.
      - ratio to full load (limit)
      - IR drop at 1.25 times, ``VDD`` and ``VSS`` (limit 2%)
    * - full load (``workload``, a read return in every northbound frame)
-     - 8.95 mW
+     - 9.19 mW
      - 100%
-     - 0.282% and 0.348%
+     - 0.233% and 0.247%
    * - one read frame in four (``quarter``)
-     - 5.12 mW
-     - 57.2% (45%)
-     - 0.200% and 0.144%
+     - 5.33 mW
+     - 58.0% (45%)
+     - 0.150% and 0.218%
    * - idle (``idle``, idle frames both ways, refresh running)
-     - 3.39 mW
-     - 37.9% (20%)
-     - 0.190% and 0.139%
+     - 3.58 mW
+     - 38.9% (20%)
+     - 0.141% and 0.206%
    * - scan shift, every chain flushed
-     - 9.96 mW
+     - 10.43 mW
      -
-     - 0.136% and 0.113% at its own power
+     - 0.099% and 0.088% at its own power
 
-Release 1.2.1, the counter ECO (run ``eco1_9`` on the base ``release_16``,
-the layout of release 1.1.1), draws 8.98, 5.14 and 3.40 mW (57.2% and
-37.9%, the same ratios as its base's 8.95, 5.12 and 3.39 mW); the
-counters' clock opens on each event and write as before. Its IR drop at
-1.25 times is 0.282% and 0.347% at full load, 0.206% and 0.144% at quarter
-load and 0.195% and 0.139% at idle, on ``VDD`` and ``VSS``, and 0.137% and
-0.115% in scan shift. Every register path meets setup and hold in every
-mode at every corner; the new counter logic meets setup by 0.217 ns at the
-slow corner (125 C, 1.08 V). Release 1.2 (run ``eco1_7``) drew the same
-power and missed setup at six counter registers by up to 0.030 ns at the
-slow corner, so integrate release 1.2.1.
-
-Release 1.0.1 (run ``release_4``) drew 12.01, 7.32 and 5.13 mW, 61.0% and
-42.7%. Sign-off's own IR check gives 0.078% (0.934 mV) on ``VDD`` at the
-workload's power. Its method spreads the power over the grid, while ``make
-workload-ir`` puts each instance's power on its own pins, so the two differ;
-both are far under the limit.
+Releases 1.2.1 and 1.1 drew 8.98 and 8.95 mW at full load, 57.2% and 37.9%
+of it at quarter load and idle. Sign-off's own IR check gives 0.081%
+(0.972 mV) at the workload's power. Its method spreads the power over the
+grid, while ``make workload-ir`` puts each instance's power on its own pins,
+so the two differ; both are far under the limit.
 
 Open items
 ----------
 
-These misses stand after run ``release_10``, each with its figure. Every
+These misses stand after run ``release_17``, each with its figure. Every
 other item of sign-off passes, and ``signoff/pending`` lists each open item
 with its cause.
 
@@ -452,20 +440,20 @@ with its cause.
    :header-rows: 1
 
    * - item
-     - figure, run ``release_10``
+     - figure, run ``release_17``
      - cause
    * - read-data setup under the sign-off's port model
-     - up to -4.62 ns on the eight ``dram_dq`` inputs at the slow corner
-       (36.04 ns in all), up to -0.312 ns at the typical corner (2.00 ns
+     - up to -4.446 ns on the eight ``dram_dq`` inputs at the slow corner
+       (34.14 ns in all), up to -0.200 ns at the typical corner (0.87 ns
        in all)
      - the model drives the read data from a ``sg13g2_buf_8`` into the write
        direction's 10 pF after the 8.0 ns that already contain the board.
-       With the SDRAM's own edge the read path meets setup by 4.181 ns and
-       hold by 0.393 ns at the slow corner (5.618 and 0.777 ns at the fast)
+       With the SDRAM's own edge the read path meets setup by 4.337 ns and
+       hold by 0.394 ns at the slow corner (5.716 and 0.750 ns at the fast)
    * - pad loads
      - 10.36 to 10.39 pF on the ``dram_dq`` pad pins against the pads'
        10 pF tables
      - the SDRAM's 10 pF with the pad's own capacitance and wire
    * - idle and quarter-load power
-     - 37.9% and 57.2% of full load (limits 20% and 45%)
+     - 38.9% and 58.0% of full load (limits 20% and 45%)
      - the logic that must run at idle, and the clock tree

@@ -263,7 +263,7 @@ registers. All registers take their reset values from the functional reset.
      - 1:0 ``cas_latency`` (2), 4:2 ``t_rcd`` (2), 7:5 ``t_rp`` (2),
        10:8 ``t_wr`` (2), 14:11 ``t_rfc`` (7), all in SDRAM cycles. Every
        value is stored, but only a ``cas_latency`` of 2 or 3 works, and a
-       ``t_rcd`` of 0 acts as 1. ``t_wr`` must be 1 or more
+       ``t_rcd`` or ``t_rp`` of 0 acts as 1. ``t_wr`` must be 1 or more
    * - 0x04
      - refresh
      - read, write

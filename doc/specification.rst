@@ -812,8 +812,8 @@ Calibration also times the round trip for the bus spacing. The scheduler
 counts core cycles from the calibration read's ACTIVATE until ``calibrated``,
 which ``dram_io`` synchronizes on both core clock edges, so the count has a
 step of half a core cycle. A count more than 50 half cycles beyond
-4 × (tRCD + CL), a return-clock delay over about 14.5 ns in the testbench
-(one SDRAM cycle), marks the round trip as long. After a long round trip a
+4 × (tRCD + CL), a return-clock delay from about 14.8 ns in the testbench
+(just over one SDRAM cycle), marks the round trip as long. After a long round trip a
 READ is followed by a WRITE one cycle later than otherwise (*Timing*),
 because the read's last beat is still on the pins when the WRITE would drive
 beat 0 two cycles after that beat left the SDRAM. In the testbench a

@@ -45,3 +45,5 @@ eco1_10,911c1b4-,eco1 trial on release_14's base (repair margin 0.9 ns before th
 eco1_11,911c1b4,eco1 trial on release_14's base (the change of 911c1b4: margin 0.9 ns and improve_placement; counters +0.199 after the ECO route and +0.217 after the last hold stage),-4.604,,0.032,,0,1991282,
 release_16,911c1b4,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows; base of release 1.2.1; equal to release_14 but 4_2_cts_func),-4.604,-35.96,0.031,0,0,1991282,19611
 eco1_9,911c1b4,eco1 signoff (SIGNOFF OPEN: only the base's dram_dq tool and pad rows; counters +0.217; 2356 cells added 564 removed 0 moved; release 1.2.1),-4.604,-35.96,0.032,,0,1991282,21407
+trial_17,a9fb018,signoff of the trial flow of release 1.3 (SIGNOFF OPEN on the dram_dq tool and pad rows; parts from release_17 at the receive ECO stage),-4.483,-34.17,0.034,0,0,2033779,21846
+release_17,a9fb018,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows; release 1.3),-4.446,-34.14,0.042,0,0,2033779,21848
