@@ -127,6 +127,15 @@ Release 1.3, run `release_17` at a9fb018:
   its trial (equal inputs, `THREADS=8`, other CPUs) part at the receive ECO
   stage, for a cause not traced, with the same open rows and figures a few
   tens of picoseconds apart (runs/final_13.rst, runs/determinism.rst).
+- Disagreements between the documents and the design found while the
+  documents were corrected, not yet mended: the scheduler's Murphi model
+  (*Protocol models*) puts rank 1's refresh exactly half an interval after
+  rank 0's, so it never sees the 248-cycle spacing of the RTL; the refresh
+  spacing falls to 240 cycles at an interval of 62 and below, which no
+  document states; *Timing* calls every timing parameter programmable while
+  tMRD is fixed; and *Initialization* puts both `sdram_ready` and the fall of
+  `dram_dqm` tMRD after MODE REGISTER SET, while `sdram_ready` rises one SDRAM
+  cycle after it and `dram_dqm` falls about two cycles after it.
 - `make signoff` ends with status 2 while a project check misses: the power
   budget.
 - `signoff/pending` lists every open sign-off item with its figure and
