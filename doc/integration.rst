@@ -242,8 +242,10 @@ After ``rst_n`` rises in functional mode, the sequence is:
 1. The chip raises ``dram_cke``, waits 7,000 SDRAM cycles (101.8 us at
    137.5 MHz, at least 100 us up to 140 MHz), and initializes both ranks.
 2. It writes and reads back its calibration pattern, which sets the return
-   path against the command counter. Commands that arrive meanwhile wait in
-   the queue, with their write data, however long the channel writes on.
+   path against the command counter. No queued access is issued before
+   calibration ends, so send the module no access until a read of its
+   status register shows ``calibrated`` (*Fling-AMB specification*, Host
+   contract).
 3. The host sends the training pattern southbound for at least 64 frames,
    then idle frames. Every module locks its southbound link in turn.
 4. The host sets ``last_module`` in the last module, then its ``nb_train``
@@ -294,7 +296,7 @@ per command frame. Within this contract the command queue never holds more
 than eight accesses. A
 command that finds the queue full, or a second read in one command frame, is
 dropped and counted. The full list of rules, with those on banks, write data,
-configuration reads and the accesses after a return-path reset, is in
+configuration reads and the accesses after a core or return-path reset, is in
 *Fling-AMB specification*, Host contract.
 
 Error counters

@@ -360,13 +360,17 @@ channel:
    carries its return-path reset. The scheduler stops for up to 5.5 frames
    after the reset, and accesses that arrive meanwhile can fill the queue
    (*Sizes and margins*, Queue occupancy).
+9. After a core reset, no access to a module until a read of its status
+   register shows ``calibrated``. The scheduler issues no queued access until
+   calibration ends, over 100 us after the reset, and accesses that arrive
+   meanwhile can fill the queue (*Sizes and margins*, Queue occupancy).
 
 After an error the host follows *Host recovery*. A command that finds the
 queue full is dropped, counted, and puts its module in the drop state. Under
 these rules the queue never holds more than eight accesses (see *Sizes and
 margins*), so throughput does not depend on ``QUEUE_DEPTH`` within 8 to 24.
-The rules are derived for the default SDRAM timing with a CAS latency of 2
-or 3.
+The rules are derived for the default SDRAM timing and refresh interval,
+with a CAS latency of 2 or 3.
 
 Link training and pass-through
 ------------------------------
@@ -525,8 +529,9 @@ Timing
 ~~~~~~
 
 Timing parameters are in SDRAM cycles and programmable (*Fling-AMB
-interface*, Registers). The defaults suit a part with tRCD and tRP of 15 ns,
-tWR of 15 ns, tRFC of 70 ns and CAS latency 2.
+interface*, Registers), except tMRD, which is fixed at 2 cycles. The defaults
+suit a part with tRCD and tRP of 15 ns, tWR of 15 ns, tRFC of 70 ns and CAS
+latency 2.
 
 .. list-table::
    :header-rows: 1
@@ -646,9 +651,11 @@ at the ``ref_clk`` period of 7.27 ns that the testbench and the constraints
 use. It meets the 100 us of the SDRAM data sheet for any ``ref_clk`` up to
 140.0 MHz, 1.8% above the rated frequency.
 
-``dram_dqm`` goes low and ``sdram_ready`` (status register) rises tMRD after
-MODE REGISTER SET. The calibration write follows at once (below). Commands
-received before the end of calibration wait in the queue.
+``sdram_ready`` (status register) rises one SDRAM cycle after MODE REGISTER
+SET, and ``dram_dqm`` goes low tMRD after the command. The calibration write
+follows at once (below). No queued access is issued before calibration ends,
+so the host sends a module no access until a read of its status register
+shows ``calibrated`` (host contract, rule 9).
 
 Addressing
 ~~~~~~~~~~
@@ -1339,11 +1346,12 @@ most 13 + 8 = 21.
 
 A refresh holds its rank for at most one bank time (13 cycles) and tRFC
 (7 cycles) from the last ACTIVATE, 20 cycles where the next access would have
-waited 8, so it adds at most 12 cycles. The ranks refresh at least
-248 cycles, 2.6 times eight frames, apart (*Refresh*), so at most one refresh
-falls in any eight frames, and the time between two refreshes leaves at least
-18 spare cycles (248 / 96 × 7) against the 12. The scheduler therefore keeps up
-with the host under rules 1 to 3, with CL 2 or 3.
+waited 8, so it adds at most 12 cycles. At the default refresh interval
+(64) the ranks refresh at least 248 cycles, 2.6 times eight frames, apart
+(*Refresh*), so at most one refresh falls in any eight frames, and the time
+between two refreshes leaves at least 18 spare cycles (248 / 96 × 7) against
+the 12. The scheduler therefore keeps up with the host under rules 1 to 3,
+with CL 2 or 3.
 
 Queue occupancy
 ~~~~~~~~~~~~~~~
@@ -1367,6 +1375,11 @@ host patterns that repeat every four frames only, and the derivation above
 covers the rest, such as the eight accesses in four frames. At full load the
 ``workload`` run gives a ``read_return_cycles`` of 24 at both depth 8 and
 depth 24 (``make bench-depths``).
+
+After a core reset the scheduler issues no queued access until calibration
+ends. Rule 9 holds back every access to the module until then, so the queue
+is empty when the scheduler starts and the bound above holds from the first
+access on.
 
 A return-path reset stops the scheduler for at most 66 SDRAM cycles at CL 3
 (5.5 frames) from the reset pulse to the first queued ACTIVATE: 33 to the
