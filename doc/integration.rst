@@ -307,8 +307,8 @@ interface*, Error counter writes, gives, so that you can keep exact totals
 without losing the events between a read and its clear.
 
 To tell the chips apart, read the identity register (address 0x00) of each
-module. Its bits 15:8 read 0x03 on release 1.3, 0x02 on releases 1.2 and
-1.2.1 and 0x01 on every earlier release. A channel can hold modules of
+module. Its bits 15:8 read 0x04 on release 1.4, 0x03 on release 1.3, 0x02 on
+releases 1.2 and 1.2.1 and 0x01 on every earlier release. A channel can hold modules of
 each.
 
 To collect a counter on release 1.2 or later:

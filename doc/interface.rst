@@ -6,7 +6,7 @@ signal pin and register, and the outcome wherever two requests can meet on
 one address or resource. Frame formats, timing and behaviour are in
 *Fling-AMB specification*.
 
-The document describes release 1.3. Releases 1.1 and 1.1.1 differ from
+The document describes release 1.4. Releases 1.1 and 1.1.1 differ from
 releases 1.2 and later in the writes of the error counters, and each
 release has its own version field, as noted where they apply.
 
@@ -243,9 +243,9 @@ registers. All registers take their reset values from the functional reset.
    * - 0x00
      - identity
      - read
-     - 2:0 ``module_id`` as sampled after reset, 15:8 version (0x03 in
-       release 1.3, 0x02 in releases 1.2 and 1.2.1, 0x01 in release 1.1 and
-       earlier)
+     - 2:0 ``module_id`` as sampled after reset, 15:8 version (0x04 in
+       release 1.4, 0x03 in release 1.3, 0x02 in releases 1.2 and 1.2.1,
+       0x01 in release 1.1 and earlier)
    * - 0x01
      - control
      - read, write
@@ -466,7 +466,7 @@ order is free, wherever two requests can meet.
        the host contract the queue never fills at a depth of 8 or more
    * - SDRAM address
      - a read and a later write of the same address
-     - the accesses of one rank are performed in queue order. A read that
+     - the accesses of one bank are performed in queue order. A read that
        misses its slot is replayed after the resynchronization and would
        return the newer data, so the host sends the write only after the
        read has returned data (host contract, rule 7)

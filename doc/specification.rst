@@ -578,13 +578,15 @@ until initialization ends and low afterwards.
 Scheduling
 ~~~~~~~~~~
 
-The scheduler takes the queue's head. It may take the second entry instead
-only when the head's rank is refreshing or waiting to refresh and the second
-entry addresses the other rank. A rank waits to refresh while its refresh is
-due, and it is refreshing from its AUTO REFRESH until its banks may be
-activated again. Accesses of one rank are therefore issued in queue order, and
-the order between ranks is free. A write may be issued only once its data is
-in the write-data buffer. Its ACTIVATE is issued when the bank, the rank and
+The scheduler takes the queue's head. It may take the second entry instead in
+two cases: when the head's rank is refreshing or waiting to refresh and the
+second entry addresses the other rank, and when the head is a write that
+waits for its data and the second entry is a read of another bank. A rank
+waits to refresh while its refresh is due, and it is refreshing from its AUTO
+REFRESH until its banks may be activated again. Accesses of one bank are
+therefore issued in queue order. A read can go ahead of an earlier write of
+its rank to another bank, and the order between ranks is free. A write may be
+issued only once its data is in the write-data buffer. Its ACTIVATE is issued when the bank, the rank and
 the command bus allow it and the data-bus spacing will hold at its READ or
 WRITE, which follows exactly tRCD later.
 
@@ -1357,17 +1359,29 @@ Queue occupancy
 ~~~~~~~~~~~~~~~
 
 The queue fills when a write at its head waits for its data, which may come
-four frames after the command (rule 4). The accesses behind it wait too, all
-of them except one of the other rank while the write's rank refreshes. When
-the data comes, the queue holds the write and the accesses received after it
-in the four frames of the wait, at most eight of them together (rule 1). Eight
-accesses in four frames leave the four frames before them and the four frames
-after them empty (rule 1). The frames before give time to issue every access
-received earlier. In the frames after, the scheduler issues the queued
-accesses at the cost above, the first as soon as the data is in and at least
-two more before the next accesses may arrive. The queue therefore never holds
-more than eight accesses, and a depth of 8 is enough with no entry to spare.
-Deeper queues add nothing.
+four frames after the command (rule 4). A read in second place passes the
+waiting write (*Scheduling*), but a write there waits too, and so do the
+accesses behind it. The fullest case is eight accesses in four frames, a
+write and a read in each, with the first write's data in the fourth frame
+after its command. Rule 1 leaves the four frames before them empty, which
+gives time to issue every access received earlier, and the four frames after
+them free of accesses, so the next eight accesses arrive in the four frames
+that follow. The last of them arrives seven frames (84 cycles) after the first
+write's data frame.
+
+The read received with the first write goes while the write waits. The write
+is issued two cycles after its data frame, with six accesses behind it, at
+most three of them reads (rule 2). Their six gaps cost at most 3 × 13 + 3 × 8
+= 63 cycles at CL 3 after a long round trip (*Scheduler cost*), and a refresh
+adds at most 12. The first group's last ACTIVATE therefore comes at most
+2 + 63 + 12 = 77 cycles after the data frame, 7 cycles before the next
+group's last access arrives, and more with CL 2 or a short round trip. A
+frame with two writes only shortens the wait, because the data frames follow
+in command order within four frames of their commands (rule 4). The queue
+therefore never holds more than eight accesses, and a depth of 8 is enough
+with no entry to spare. Deeper queues add nothing. The ``burst_refresh`` run
+sends this case with CL 3, at return-clock delays of 15.5 to 26 ns and with
+rank 1's refresh falling due at several places near the first group's end.
 
 The scheduler model (*Protocol models*) finds at most seven accesses in the
 queue and no head of the queue waiting more than 127 SDRAM cycles. It covers
@@ -1414,7 +1428,9 @@ read by 7 more. The read's own access takes 12 cycles (tRCD, CL and eight
 beats), and the return path 5 cycles (a return-clock delay of up to one cycle,
 the buffer write and the completion synchronizer). That is 13 + 65 + 19 + 12 +
 5 = 114 SDRAM cycles, or 9.5 frames. With CL 3 it is 13 + 68 + 19 + 13 + 5 =
-118 cycles, or 9.8 frames.
+118 cycles, or 9.8 frames. A read that passes a waiting write (*Scheduling*)
+only goes earlier. The accesses issued ahead of any read are still among the
+seven counted here, at the same costs, so passing lengthens no read's time.
 
 A return-clock delay over one cycle, up to the 26 ns that calibration
 absorbs, adds one cycle to the return path, and the long round trip adds one
@@ -1758,8 +1774,9 @@ Protocol models
 Two Murphi models check the channel protocol and the scheduler, in
 ``model/murphi``. Run them with ``make model``, which needs rumur and is not
 part of CI. The target checks both models, which must finish without an
-error, and then rebuilds five variants with one design rule switched off
-each, every one of which must give a counterexample. The generated C,
+error, and then rebuilds six variants, every one of which must give a
+counterexample. Five switch one design rule off each, and the sixth checks the
+issue order per rank, which the passing of a waiting write gives up. The generated C,
 binaries and logs go to ``build/model``.
 
 .. list-table::
@@ -1771,15 +1788,15 @@ binaries and logs go to ``build/model``.
      - result
    * - ``protocol.m``
      - 928,714
-     - 45 s, liveness included
+     - 35 s, liveness included
      - no error
    * - ``scheduler.m``
-     - 301,788
+     - 301,040
      - below 1 s
      - no error
-   * - ``make model`` with the five variants
+   * - ``make model`` with the six variants
      -
-     - 2 min 17 s
+     - 1 min 29 s
      - pass
 
 Channel model
@@ -1820,7 +1837,7 @@ frames before or after them. Every such pattern is explored over 1536
 cycles, three refresh intervals.
 
 The model checks the data-bus spacing at every READ and WRITE, bank and
-refresh timing at every ACTIVATE, issue in queue order within a rank, that
+refresh timing at every ACTIVATE, issue in queue order within a bank, that
 every write beat comes from the write's own data entry, that no write-data
 entry is read and written in one cycle, that the post FIFO never overflows,
 that the queue head never waits more than 127 SDRAM cycles, and that the
@@ -1842,7 +1859,10 @@ safety only, with about 32 million states in 450 s, too long for
 The scheduler model sees only the repeated four-frame pattern. Frames with a
 single access, idle frames, irregular spacing and data frames up to four
 frames away are not covered, and rules 1 and 3 are checked only as far as
-the pattern exercises them. *Sizes and margins* covers those cases by
+the pattern exercises them. A read of a waiting write's own bank never
+reaches second place in its patterns, because rules 3 and 4 keep such a read
+out of the queue until the data is in. The testbench's B6 case queues such
+reads on purpose. *Sizes and margins* covers those cases by
 derivation. The model has two banks per rank and CL 2 only, and it leaves
 out initialization, calibration, mode register set, return-path reset and
 the resynchronization flush.

@@ -6,11 +6,62 @@ diff -ruN a/model/amb_model_pkg.sv b/model/amb_model_pkg.sv
    localparam logic [7:0] REG_ALIGNMENT = 8'h12;
  
 -  localparam logic [7:0] VERSION = 8'h01;
-+  localparam logic [7:0] VERSION = 8'h03;
++  localparam logic [7:0] VERSION = 8'h04;
  
    // calibration location and pattern
    localparam int CALIBRATION_LOCATION = (0 << 22) | (3 << 20) | (8191 << 7) | 127;
-@@ -458,11 +458,23 @@
+@@ -191,6 +191,7 @@
+     int key;
+     int loc;
+     bit resolved;
++    bit passing;
+     memory_entry_t data;
+     bit may_miss;
+     bit must_miss;
+@@ -355,6 +356,7 @@
+       answer.key = 0;
+       answer.loc = 0;
+       answer.resolved = 0;
++      answer.passing = 0;
+       answer.data.certainty = KNOWN;
+       answer.data.value = '0;
+       answer.data.other = '0;
+@@ -391,10 +393,12 @@
+       return 0;
+     endfunction
+ 
+-    // Accesses of one rank take effect in queue order, so settle each rank
+-    // from its head until a write still waits for its data.
++    // Accesses of one bank take effect in queue order, so settle each rank
++    // from its head until a write still waits for its data. A read of another
++    // bank behind that write may pass it, so its data is known already.
+     function void settle(int frame);
+       for (int rank = 0; rank < 2; rank++) begin
++        bit write_banks[4];
+         while (pending[rank].size() > 0) begin
+           access_t head;
+           head = pending[rank][0];
+@@ -414,6 +418,19 @@
+           end
+           void'(pending[rank].pop_front());
+         end
++
++        // reads behind the waiting write, of banks that no earlier write uses
++        write_banks = '{0, 0, 0, 0};
++        foreach (pending[rank][i]) begin
++          int bank;
++          bank = (pending[rank][i].loc >> 20) & 3;
++          if (pending[rank][i].write) begin
++            write_banks[bank] = 1;
++          end else if (!write_banks[bank] && answers.exists(pending[rank][i].key)) begin
++            answers[pending[rank][i].key].data = peek(pending[rank][i].loc);
++            answers[pending[rank][i].key].passing = 1;
++          end
++        end
+       end
+       while (applied.size() > 0 && frame - applied[0].frame > QUEUE_WINDOW) void'(applied.pop_front());
+     endfunction
+@@ -458,11 +475,23 @@
          end
          REG_REFRESH: refresh_interval = data[9:0];
          default: begin
@@ -35,6 +86,32 @@ diff -ruN a/model/amb_model_pkg.sv b/model/amb_model_pkg.sv
      function void add_event(event_kind_e kind, int frame, access_t access, logic [7:0] address,
                              logic [31:0] data);
        event_t item;
+@@ -476,6 +505,7 @@
+ 
+     // Resynchronization empties the queue. Accesses queued lately may have
+     // started already, so their outcome is open until the host replays them.
++    // A read that may have passed a waiting write may be complete.
+     function void resync(int frame);
+       access_t none;
+       set_drop(0, frame);
+@@ -485,7 +515,7 @@
+       foreach (pending[rank]) begin
+         foreach (pending[rank][i]) begin
+           if (!pending[rank][i].write && answers.exists(pending[rank][i].key)) begin
+-            answers[pending[rank][i].key].must_miss = 1;
++            answers[pending[rank][i].key].must_miss = !answers[pending[rank][i].key].passing;
+             answers[pending[rank][i].key].may_miss = 1;
+           end
+         end
+@@ -739,7 +769,7 @@
+         why = $sformatf("read of %s sent data although it cannot be complete", location_name(answer.loc));
+         return 0;
+       end
+-      if (!answer.resolved) begin
++      if (!answer.resolved && !answer.passing) begin
+         why = $sformatf("read of %s sent data while it waits behind a write", location_name(answer.loc));
+         return 0;
+       end
 diff -ruN a/tb/amb_tb.sv b/tb/amb_tb.sv
 --- a/tb/amb_tb.sv
 +++ b/tb/amb_tb.sv
@@ -138,7 +215,7 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
      "modes": begin
        dut_id = 1;
        ds_id = 2;
-@@ -79,6 +88,29 @@
+@@ -79,6 +88,34 @@
        nb_phase = 7.5;
        watchdog_us = 700.0;
      end
@@ -165,10 +242,128 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
 +      downstream = 0;
 +      dut_id = 1;
 +    end
++    "burst_refresh": begin
++      downstream = 0;
++      dut_id = 2;
++      watchdog_us = 1000.0;
++    end
      default: ;
    endcase
  endfunction
-@@ -1461,6 +1493,500 @@
+@@ -222,10 +259,10 @@
+ endtask
+ 
+ // B6 (C6): break the host contract on purpose. A write of rank 0 waits at
+-// the head for a data frame that is held back, reads of rank 0 fill the
+-// queue behind it, a status read follows, and then W(A) finds the queue
+-// full. The module enters the drop state, which the status answer shows,
+-// and drops R(A) without an answer. After the resynchronization the host
++// the head for a data frame that is held back, reads of its own bank, which
++// never pass it, fill the queue behind it, a status read follows, and then
++// W(A) finds the queue full. The module enters the drop state, which the
++// status answer shows, and drops R(A) without an answer. After the resynchronization the host
+ // replays from the waiting write on, within the contract, and R(A) returns
+ // W(A)'s data.
+ task automatic queue_full_write(int depth);
+@@ -244,7 +281,7 @@
+   dut_model.queue_count = 0;
+   tag = next_tag();
+   send_frame(command_frame(write_command(dut_id, 0, 0, 4600, 0, tag), 32'd0));
+-  for (int k = 1; k < depth; k++) read_burst(dut_id, 0, k & 3, 4600 + k, k);
++  for (int k = 1; k < depth; k++) read_burst(dut_id, 0, 0, 4600 + k, k);
+   config_value.delete(REG_STATUS);
+   send_frame(config_frame(dut_id, 0, OP_READ, REG_STATUS, 32'd0));
+   tag = next_tag();
+@@ -287,16 +324,16 @@
+ endtask
+ 
+ // (g) Bypass at a full queue: a write of rank 0 waits at the head for its
+-// data while accesses of rank 1 fill every other entry, with a read of rank 1
+-// in second place. When rank 0 falls due for refresh, that read is taken with
+-// the queue full, and every entry behind it must move up, so each access is
+-// performed exactly once. The read latency is the longest, so that the read
+-// taken early still meets its slot; the reads behind the waiting writes of
+-// rank 1 may miss theirs.
++// data with a read of rank 1 in second place, and accesses of rank 1 fill
++// every other entry while return-path resets, one every three frames, hold
++// the scheduler. Once the resets stop and calibration ends, the read passes
++// the waiting write with the queue full, and every entry behind it must move
++// up, so each access is performed exactly once. The read latency is the
++// longest, so that the read taken early still meets its slot; the reads
++// behind the waiting writes of rank 1 may miss theirs.
+ task automatic bypass_full_queue(int depth);
+   int latency;
+   int frames;
+-  int first;
+   int index;
+   int since;
+   int ranks[$];
+@@ -305,7 +342,6 @@
+   int tags[$];
+   bit writes[$];
+   logic [63:0] data[$];
+-  realtime due;
+   realtime filled;
+   realtime bypass_time;
+   latency = dut_model.read_latency;
+@@ -313,14 +349,11 @@
+   $display("%.1f ns: (g) bypass of the second entry with all %0d entries queued", now_ns(), depth);
+   config_write(dut_id, REG_READ_LATENCY, 32'd31);
+   drain(4);
+-  next_refresh_due(0, due);
+-  first = frame_before(due, frames + 3.0);
+-  while (host_frame < first - 1) send_frame(idle_frame());
+   exempt(3 * frames + 12);
+   since = sdram.cycle;
+ 
+   // the waiting write and the read of rank 1 behind it, then a write and a
+-  // read of rank 1 in each frame
++  // read of rank 1 in each frame, with a return-path reset before every second one
+   for (int k = 0; k < depth; k++) begin
+     ranks.push_back(k == 0 ? 0 : 1);
+     banks.push_back((k >> 1) & 3);
+@@ -331,6 +364,7 @@
+   end
+   for (int frame = 0; frame < frames; frame++) begin
+     logic [31:0] commands[2];
++    if (frame % 2 == 0) config_write(dut_id, REG_RESET, 32'd4);
+     commands = '{32'd0, 32'd0};
+     for (int k = 2 * frame; k < 2 * frame + 2 && k < depth; k++) begin
+       if (writes[k]) commands[k % 2] = write_command(dut_id, ranks[k], banks[k], 5400 + k, k, tags[k]);
+@@ -340,10 +374,8 @@
+   end
+   filled = frame_start(index) + frame_time;
+ 
+-  // send the data once rank 0 has been refreshed
+-  for (int count = 0; count < 60 && sdram.last_refresh[0] < due - 1.0; count++) @(host_frame_event);
+-  if (sdram.last_refresh[0] < due - 1.0) fail("(g) rank 0 not refreshed when due");
+-  drain(1);
++  // send the data once the read has passed
++  drain(12);
+   foreach (writes[k]) if (writes[k]) send_frame(write_data_frame(data[k], tags[k]));
+   drain(31 + nb_offset + 3);
+   config_write(dut_id, REG_READ_LATENCY, latency);
+@@ -1152,8 +1184,8 @@
+ 
+ // (c) Bypass with a longer queue: a write of rank 0 waits for its data at the
+ // head when rank 0 falls due for refresh, with reads of both ranks behind it.
+-// The read of rank 1 in second place is taken while rank 0 refreshes, and
+-// the entries behind it must move up, so each read is performed once.
++// The reads in second place pass the waiting write, and the entries behind
++// each must move up, so each read is performed once.
+ // (d) Return-path reset with reads of both ranks queued and rank 0's refresh
+ // falling in the recalibration: no queued access may start before the
+ // calibration READ, the bypass included, and the first queued read must
+@@ -1197,7 +1229,7 @@
+     if (read_count_at(locs[k]) != 1) fail($sformatf("(c) %s read %0d times", location_name(locs[k]), read_count_at(locs[k])));
+   end
+   if (sdram_command_cycle("READ", locs[0]) > sdram_command_cycle("WRITE", location(0, 0, 5000, 50))) begin
+-    fail("(c) the read of rank 1 was not taken ahead of the waiting write during the refresh");
++    fail("(c) the read of rank 1 was not taken ahead of the waiting write");
+   end else begin
+     $display("%.1f ns: read of rank 1 taken ahead of the waiting write, %0d SDRAM cycles before it", now_ns(),
+              sdram_command_cycle("WRITE", location(0, 0, 5000, 50)) - sdram_command_cycle("READ", locs[0]));
+@@ -1461,6 +1493,595 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -665,11 +860,106 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
 +  check_bank_cycles(since);
 +endtask
 +
++
++// Two bursts at the host's full rate, at CL 3 and a read latency of 12
++// frames. Each burst is four command frames, each with a write and a read of
++// the module, to the eight banks: frames 0 and 1 to rank 0, frames 2 and 3 to
++// rank 1. The four data frames follow the burst, so the first write waits
++// four frames for its data with the other seven accesses behind it, and the
++// second burst follows at once. Rank 1's refresh falls due at several places
++// near the first burst's last accesses. Every read returns its own data
++// (rules 1 to 4 and 7 hold), no access finds the queue full at
++// QUEUE_DEPTH 8 or 24, and the read behind the waiting first write is
++// activated before it.
++task automatic burst_pair(int trial, real frames_before);
++  realtime due;
++  int first;
++  int index;
++  int tags[8];
++  int write_locs[8];
++  int read_locs[8];
++  int read_keys[8];
++  logic [63:0] data[8];
++  logic [31:0] value;
++  next_refresh_due(1, due);
++  first = frame_before(due, frames_before);
++  while (host_frame < first - 1) send_frame(idle_frame());
++  for (int burst = 0; burst < 2; burst++) begin
++    for (int f = 0; f < 4; f++) begin
++      int k;
++      int rank;
++      int row;
++      int column;
++      k = 4 * burst + f;
++      rank = f >> 1;
++      row = 2000 + 16 * trial + k;
++      column = (7 * k + trial) & 127;
++      write_locs[k] = location(rank, 2 * (f & 1), row, column);
++      read_locs[k] = location(rank, 2 * (f & 1) + 1, row, column);
++      tags[k] = next_tag();
++      data[k] = {$urandom, $urandom};
++      send(command_frame(write_command(dut_id, rank, 2 * (f & 1), row, column, tags[k]),
++                         read_command(dut_id, rank, 2 * (f & 1) + 1, row, column)), index);
++      read_keys[k] = index + dut_model.read_latency;
++      slot_watch[read_keys[k]] = 1;
++    end
++    for (int f = 0; f < 4; f++) send_frame(write_data_frame(data[4 * burst + f], tags[4 * burst + f]));
++  end
++  drain(dut_model.read_latency + nb_offset + 4);
++
++  // the read behind the waiting write goes first, and every access once
++  for (int k = 0; k < 8; k += 4) begin
++    int read_activate;
++    int write_activate;
++    read_activate = sdram_command_cycle("ACTIVATE", read_locs[k] & ~127);
++    write_activate = sdram_command_cycle("ACTIVATE", write_locs[k] & ~127);
++    if (read_activate < 0 || write_activate < 0) begin
++      fail($sformatf("trial %0d: burst %0d's first write or read never activated", trial, k / 4));
++    end else if (read_activate > write_activate) begin
++      fail($sformatf("trial %0d: burst %0d's first read activated %0d cycles after the write that waits for its data",
++                     trial, k / 4, read_activate - write_activate));
++    end
++  end
++  foreach (write_locs[k]) begin
++    if (sdram_command_cycle("WRITE", write_locs[k]) < 0) fail($sformatf("trial %0d: %s never written", trial,
++                                                                         location_name(write_locs[k])));
++    if (read_count_at(read_locs[k]) != 1) fail($sformatf("trial %0d: %s read %0d times", trial,
++                                                          location_name(read_locs[k]), read_count_at(read_locs[k])));
++    if (!slot_frames.exists(read_keys[k]) || slot_frames[read_keys[k]][3:0] != HEADER_READ_DATA) begin
++      fail($sformatf("trial %0d: the read of %s returned no data in its slot", trial, location_name(read_locs[k])));
++    end
++  end
++  config_read(REG_QUEUE_FULL, value);
++  $display("%.1f ns: trial %0d, return delay %.1f ns, refresh due %.1f frames after the first command frame, %0d accesses found the queue full",
++           now_ns(), trial, return_delay, frames_before, value);
++  if (value != 0) fail($sformatf("trial %0d: %0d accesses found the queue full", trial, value));
++endtask
++
++task automatic burst_refresh_case();
++  real delays[5] = '{15.5, 17.2, 20.0, 23.0, 26.0};
++  real offsets[7] = '{10.5, 11.0, 11.5, 12.0, 12.5, 13.0, 13.5};
++  int trial;
++  trial = 0;
++  config_write(dut_id, REG_READ_LATENCY, 32'd12);
++  foreach (delays[i]) begin
++    drain(dut_model.read_latency + nb_offset + 4);
++    return_delay = delays[i];
++    wait_core_cycles(8);
++    config_write(dut_id, REG_RESET, 32'd4);
++    drain(12);
++    foreach (offsets[j]) begin
++      burst_pair(trial, offsets[j]);
++      trial++;
++      if (errors > 0) return;
++    end
++  end
++endtask
++
 +//----------------------------------------------------------------------------
  // Runs
  //----------------------------------------------------------------------------
  
-@@ -1658,6 +2184,43 @@
+@@ -1658,6 +2279,50 @@
        bring_up_with_first_access();
        traffic(16, 45, 35, 1);
      end
@@ -709,6 +999,13 @@ diff -ruN a/tb/amb_tb_runs.svh b/tb/amb_tb_runs.svh
 +    end
 +    "precharge_zero": begin
 +      precharge_zero_case();
++    end
++    "burst_refresh": begin
++      bring_up();
++      config_write(dut_id, REG_TIMING, {17'd0, 4'd7, 3'd2, 3'd2, 3'd2, 2'd3});
++      sdram.cas_latency = 3;
++      await_sdram_ready();
++      burst_refresh_case();
 +    end
      default: fail($sformatf("unknown run %s", name));
    endcase

@@ -247,7 +247,7 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
    localparam logic [7:0] ADDRESS_COUNTERS = 8'h08;
    localparam int         COUNTERS = 11;
 -  localparam logic [7:0] VERSION = 8'h01;
-+  localparam logic [7:0] VERSION = 8'h03;
++  localparam logic [7:0] VERSION = 8'h04;
  
    logic                  module_sampled;
    logic [10:0]           events;
@@ -501,7 +501,24 @@ diff -ruN a/rtl/dram_sched.sv b/rtl/dram_sched.sv
  
    assign queue_open = (state == STATE_RUN);
    assign read_open = calibrated & (state == STATE_RUN);
-@@ -295,6 +304,7 @@
+@@ -197,10 +206,13 @@
+       calibration_ok = calibration_ok & (read_gap == 4'd0) & (state == STATE_CAL_READ);
+     end
+ 
+-    // The second entry may pass only a head whose rank is held for refresh.
++    // The second entry may pass a head whose rank is held for refresh, if it
++    // addresses the other rank, and a head write that waits for its data, if
++    // it is a read of another bank.
+     take_second = head_valid & second_valid
+-                & (refresh_due[head_rank] | rank_refreshing[head_rank])
+-                & (second_rank != head_rank);
++                & ((refresh_due[head_rank] | rank_refreshing[head_rank]) & (second_rank != head_rank)
++                   | head_write & ~head_data_ready & ~second_write
++                     & (second[RANK_BIT:BANK_LSB] != head[RANK_BIT:BANK_LSB]));
+   end
+ 
+   // Register the selection in the first core cycle of the SDRAM cycle
+@@ -295,6 +307,7 @@
        state <= STATE_POWER_UP;
        wait_count <= POWER_UP_CYCLES;
        sdram_ready <= 1'b0;
@@ -509,7 +526,7 @@ diff -ruN a/rtl/dram_sched.sv b/rtl/dram_sched.sv
      end else if (return_reset & ~init_state) begin
        state <= STATE_CAL_DELAY;
        wait_count <= CAL_DELAY_LOAD;
-@@ -351,6 +361,7 @@
+@@ -351,6 +364,7 @@
          STATE_CAL_WAIT: begin
            if (calibrated) begin
              state <= STATE_RUN;
@@ -517,7 +534,7 @@ diff -ruN a/rtl/dram_sched.sv b/rtl/dram_sched.sv
            end
          end
          default: begin
-@@ -359,6 +370,20 @@
+@@ -359,6 +373,20 @@
      end
    end
  

@@ -34,7 +34,7 @@ TB_VERILATOR := $(subst -Itb,-I$(SRC_DIR)/tb,$(TB_VERILATOR))
 bench-build: $(SRC_DIR)/.patched
 
 # Runs of the patched bench beyond sign-off's twelve
-TB_EXTRA_RUNS := counters init_writes return_reset_load long_return precharge_zero
+TB_EXTRA_RUNS := counters init_writes return_reset_load long_return precharge_zero burst_refresh
 TB_RUNS += $(TB_EXTRA_RUNS)
 
 .PHONY: bench-depths

@@ -18,7 +18,8 @@ gds = "$flow_dir/6_final.gds"
 top = "amb_tb"
 files = ["build/src/model/amb_model_pkg.sv", "build/src/tb/sdram_model.sv", "build/src/tb/amb_tb.sv"]
 inc = ["build/src/tb"]
-plusargs = ["+test=counters", "+test=init_writes", "+test=return_reset_load", "+test=long_return", "+test=precharge_zero"]
+plusargs = ["+test=counters", "+test=init_writes", "+test=return_reset_load", "+test=long_return", "+test=precharge_zero",
+            "+test=burst_refresh"]
 timescale = "1ns/1ps"
 
 # functional mode first, so it is the main mode

@@ -5,13 +5,15 @@ MODEL_BUILD := build/model
 RUMUR_FLAGS := --threads 4 --deadlock-detection stuck --counterexample-trace diff
 MODEL_CC := cc -O2 -mcx16
 
-# Each variant turns one design rule off and must give a counterexample.
+# Each variant turns one design rule off, or checks an order the design gave
+# up, and must give a counterexample.
 MODEL_VARIANTS := \
 	protocol:UPPER_CHECK:true:false \
 	protocol:WRITE_AFTER_READ_FENCE:true:false \
 	protocol:BROADCAST_STATUS_READ:false:true \
 	scheduler:CAPTURE_AT_WRITE:true:false \
-	scheduler:PER_BANK:1:2
+	scheduler:PER_BANK:1:2 \
+	scheduler:ORDER_PER_BANK:true:false
 
 .PHONY: model model-pass model-counterexamples
 

@@ -30,6 +30,18 @@ const
   -- Set to true to load the write burst into dram_io at the WRITE command.
   CAPTURE_AT_WRITE: true;
 
+  -- Set to true to let a read pass a head write that waits for its data.
+  PASS_WAITING_WRITE: true;
+
+  -- Set to true to let only a read of another bank pass a waiting write.
+  -- Rules 3 and 4 keep a read of the write's own bank out of the queue
+  -- until the data is in, so false gives no counterexample.
+  PASS_OTHER_BANK_ONLY: true;
+
+  -- Set to true to check issue order per bank, false per rank.
+  -- Passing gives up the order per rank, so false must fail.
+  ORDER_PER_BANK: true;
+
 type
   RankId: 0..RANKS-1;
   BankId: 0..BANKS-1;
@@ -69,8 +81,8 @@ var
   command_count: Count;
   data_count: Count;
   data_visible: Count;
-  arrival_order: array[RankId] of Order;
-  issue_order: array[RankId] of Order;
+  arrival_order: array[RankId] of array[BankId] of Order;
+  issue_order: array[RankId] of array[BankId] of Order;
   head_wait: 0..WAIT_BOUND;
 
   bank_timer: array[RankId] of array[BankId] of 0..WRITE_BANK;
@@ -132,8 +144,9 @@ begin
   return true;
 end;
 
--- Only the stated bypass: the second entry, when the head's rank refreshes
--- and the second addresses the other rank.
+-- The second entry passes the head in two cases only: the head's rank
+-- refreshes and the second addresses the other rank, or the head is a write
+-- waiting for its data and the second is a read of another bank.
 function candidate(): 0..QUEUE_DEPTH;
 begin
   if queue_count = 0 then
@@ -143,11 +156,29 @@ begin
     return 0;
   endif;
   if queue_count >= 2 then
-    if rank_blocked(queue[0].rank) & queue[1].rank != queue[0].rank & issuable(1) then
-      return 1;
-    endif;
+    alias head: queue[0]; second: queue[1] do
+      -- pass a refreshing rank
+      if rank_blocked(head.rank) & second.rank != head.rank & issuable(1) then
+        return 1;
+      endif;
+      -- pass a write waiting for its data
+      if PASS_WAITING_WRITE & head.write & !data_present(head.index) & !second.write
+         & (!PASS_OTHER_BANK_ONLY | second.rank != head.rank | second.bank != head.bank)
+         & issuable(1) then
+        return 1;
+      endif;
+    endalias;
   endif;
   return QUEUE_DEPTH;
+end;
+
+-- order counter of a bank, or of its whole rank
+function order_bank(b: BankId): BankId;
+begin
+  if ORDER_PER_BANK then
+    return b;
+  endif;
+  return 0;
 end;
 
 procedure push(write: boolean; r: RankId; b: BankId);
@@ -162,8 +193,8 @@ begin
   else
     queue[queue_count].index := 0;
   endif;
-  queue[queue_count].order := arrival_order[r];
-  arrival_order[r] := (arrival_order[r] + 1) % ORDER_SIZE;
+  queue[queue_count].order := arrival_order[r][order_bank(b)];
+  arrival_order[r][order_bank(b)] := (arrival_order[r][order_bank(b)] + 1) % ORDER_SIZE;
   queue_count := queue_count + 1;
 end;
 
@@ -280,8 +311,13 @@ begin
     k := candidate();
     if k < QUEUE_DEPTH then
       alias a: queue[k] do
-        assert a.order = issue_order[a.rank] "accesses of one rank issued out of queue order";
-        issue_order[a.rank] := (issue_order[a.rank] + 1) % ORDER_SIZE;
+        -- check queue order within a bank, so no read passes a write of its bank
+        if ORDER_PER_BANK then
+          assert a.order = issue_order[a.rank][a.bank] "accesses of one bank issued out of queue order";
+        else
+          assert a.order = issue_order[a.rank][0] "accesses of one rank issued out of queue order";
+        endif;
+        issue_order[a.rank][order_bank(a.bank)] := (issue_order[a.rank][order_bank(a.bank)] + 1) % ORDER_SIZE;
         if a.write then
           assert !(wbuf_write & wbuf_write_entry = a.index) "read and write of one write-data entry meet";
           bank_timer[a.rank][a.bank] := WRITE_BANK;
@@ -395,11 +431,11 @@ ruleset order0: boolean; rr0: RankId; rb0: BankId; wr0: RankId; wb0: BankId;
     data_count := 0;
     data_visible := 0;
     for r: RankId do
-      arrival_order[r] := 0;
-      issue_order[r] := 0;
       refresh[r] := RUNNING;
       undefine refresh_timer[r];
       for b: BankId do
+        arrival_order[r][b] := 0;
+        issue_order[r][b] := 0;
         bank_timer[r][b] := 0;
       endfor;
     endfor;
