@@ -1382,6 +1382,11 @@ therefore never holds more than eight accesses, and a depth of 8 is enough
 with no entry to spare. Deeper queues add nothing. The ``burst_refresh`` run
 sends this case with CL 3, at return-clock delays of 15.5 to 26 ns and with
 rank 1's refresh falling due at several places near the first group's end.
+``make queue-bound`` runs the case cycle by cycle over every order of write
+and read in each frame, every split of the eight banks between the ranks and
+every refresh time, with CL 2 and 3 and a short and a long round trip. The
+last ACTIVATE comes at most 77 cycles after the data frame, and 85 without
+the passing of a waiting write, which the target requires to fail.
 
 The scheduler model (*Protocol models*) finds at most seven accesses in the
 queue and no head of the queue waiting more than 127 SDRAM cycles. It covers

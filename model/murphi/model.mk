@@ -47,3 +47,14 @@ model-counterexamples:
 	  fi; \
 	  grep -A2 'error trace for' $(MODEL_BUILD)/variants/$$tag.log | tail -1; \
 	done
+
+.PHONY: queue-bound
+
+# the queue bound of Sizes and margins cycle by cycle, which must pass, and
+# the scheduler without the passing of a waiting write, which must fail
+queue-bound:
+	python3 model/queue_bound.py
+	@if python3 model/queue_bound.py --no-passing; then \
+	  echo "queue-bound: the scheduler without passing kept the bound"; exit 1; \
+	fi
+	@echo "queue-bound: pass"
