@@ -650,12 +650,22 @@ proc eco_read_spefs {name} {
 proc eco_close {before name to rounds repair} {
     global flow_dir
     for {set round 1} {$round <= $rounds} {incr round} {
+        # Keep the last round's database when a later round's repair stops
+        # on a net whose global route it cannot read (RSZ-0074, seen in the
+        # third round of ECO fix on run release_18): that database is routed
+        # and extracted, and the edits of the stopped round are not
         if {$round > 1} {
             set before [eco_snapshot]
             remove_fillers
             global_route -start_incremental -allow_congestion
             set ::eco_round $round
-            uplevel #0 $repair
+            if {[catch {uplevel #0 $repair} message]} {
+                if {![string match "*RSZ-0074*" $message]} {
+                    error $message
+                }
+                puts "ECO $name: round $round stopped ($message), $flow_dir/$to.odb of round [expr {$round - 1}] kept"
+                return
+            }
         }
         set violations [eco_route_changed $before ${name}_$round]
         if {$violations > 0} {
