@@ -17,6 +17,16 @@ unit. Supply straps and wires are not drawn, and filler cells are pale grey.
 
 ## Status
 
+Release 1.4 (d1ef345, the scheduler's passing of a waiting write, issue of
+the queue bound at depth 8 after a long round trip at CL 3) has no signed-off
+layout: its run `release_18` stopped in the ECO fix stage and was resumed
+from the saved database, and its sign-off gives SIGNOFF FAIL (three
+`u_config_regs` setup paths at -0.063 ns at worst and a clock slew of
+158.68 ps at three `u_cmd_queue` flops), runs/final_14.rst. The RTL, bench
+(all 18 runs at depths 8 and 24), Murphi model and `make queue-bound` pass;
+CI passed on clean clones of d1ef345 and 31b089d. The hand-off below stays
+release 1.3.
+
 The design is not signed off. The hand-off is release 1.3, commit a9fb018,
 run `release_17`: one clean `make signoff THREADS=8 CPUS=7-14
 SIGNOFF_ARGS=--record`, SIGNOFF OPEN on the rows that were open before (the
@@ -151,6 +161,7 @@ Release 1.3, run `release_17` at a9fb018:
 | 1.1.1 | 4b3ab76 | `release_11` | SIGNOFF OPEN | the RTL and constraints of 1.1 with the last hold stage (`flow/eco_mend.tcl`), which times every mode at each corner alone after the last edit: hold +0.031 ns at worst (shift, slow corner); the same open items as 1.1 |
 | 1.2 | 1caa1eb | `release_14` (base), `eco1_7` (ECO) | SIGNOFF OPEN (base), SIGNOFF OPEN (ECO) | the error counters' ECO on the layout of 1.1.1: a write with bit 16 set subtracts, an event in a write's cycle counts, version 0x02; 2,034 patch and 312 repair cells, none of the start cells moved; open: six counter registers miss setup by up to 0.030 ns at the slow corner, with the open items of 1.1.1 |
 | 1.2.1 | 911c1b4 | `release_16` (base), `eco1_9` (ECO) | SIGNOFF OPEN (base), SIGNOFF OPEN (ECO) | the ECO of 1.2 with 0.9 ns of repair margin before its route and `improve_placement` after each legalization: the counters meet setup by +0.217 ns, every register path is met, 2,034 patch and 322 repair cells, none of the start cells moved; open: only the open items of 1.1.1 (the `dram_dq` `tool:` rows, the pad load and the power ratios) |
+| 1.4 | d1ef345 | `release_18` (resumed after the ECO fix stage stopped) | SIGNOFF FAIL | a read in second place passes a head write that waits for its data; version 0x04; not a clean run; open: three config register setup paths, a clock slew, with the open items of 1.3 |
 | 1.3 | a9fb018 | `release_17` | SIGNOFF OPEN | a new run of the frozen RTL with the counters of 1.2 and five mends: writes queued before calibration kept with their data, a return-path reset asserted on `dram_rclk`, one more idle bus cycle after a long calibration round trip (return delays up to 26 ns), `t_rp` 0 taken as 1 in the bank times, a 101.8 us power-up wait; version 0x03; the documents' corrections; open: only the open items of 1.2.1 |
 
 Git tags are not carried with the repository, so this table is the record
@@ -190,9 +201,9 @@ The Murphi models need the Debian package rumur.
 |---|---|
 | `make test` | the continuous-integration checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants, the idle clock check, every bench run at queue depths 8 and 24, the flow through placement with its floorplan check, and the early sign-off |
 | `make sources` | the frozen RTL, bench and model with every patch of `eco/` applied, in `build/src` |
-| `make bench` | builds the patched testbench in Verilator and runs every run, the twelve of sign-off's bench and the five extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`) |
+| `make bench` | builds the patched testbench in Verilator and runs every run, the twelve of sign-off's bench and the six extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`, `burst_refresh`) |
 | `make bench-depths` | every bench run at `QUEUE_DEPTH` 8 and 24, and the full-load `read_return_cycles` equal at both |
-| `make gate-extra` | the five extra runs on a netlist of the final database (`GATE_ODB` names another), with the power runs' gate-level build |
+| `make gate-extra` | the six extra runs on a netlist of the final database (`GATE_ODB` names another), with the power runs' gate-level build |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `final` | the flow, one database per stage under `build/flow/` (`FLOW_DIR` moves it); `eco` runs the timing ECOs on the routed database at sign-off's corners and RC |
 | `make signoff` | the whole design to GDS, `signoff run` on every group, and the project's checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make insertion`, `scan-flush`, `scan-ir`, `power-budget`, `project-checks` | the project's own checks: clock insertion, scan flush, IR drop in scan shift, power by unit, utilization, pass-through with pad delays, four-state run, and the read path with the SDRAM's own edge (`check-read-path`) |
@@ -202,6 +213,7 @@ The Murphi models need the Debian package rumur.
 | `make route-resume` | detailed routing from the saved global route, after the global-route timing gate has stopped `make route` |
 | `python3 flow/stage_checksums.py write build/flow` | a checksum of every stage output of a run, and `compare A B` names the first stage at which two runs part |
 | `make model` | the Murphi models (outside CI) |
+| `make queue-bound` | the queue bound of *Sizes and margins* in a cycle-by-cycle cost model of the scheduler, which must pass, and without the passing of a waiting write, which must fail (outside CI, 2 minutes) |
 | `make image` | the layout picture of the placed design |
 
 `build/` holds every generated file. One clean `make signoff THREADS=8
