@@ -127,6 +127,131 @@ foreach net [$block getNets] {
 }
 puts "ECO fix: $upsized clock buffers upsized to buf_16"
 
+# Move a leaf clock buffer to the centre of its loads' bounding box where its
+# far register loads have an edge over 0.175 ns at the slow corner once the
+# buffer is upsized. In run release_18 two cmd_queue leaves each had five
+# flops within 33 um of their buf_16 and three about 245 um away, whose wire
+# gave them 0.197 ns at the slow corner and 158.7 ps at the typical corner
+# (sign-off's limit 150 ps); the rule above skips them, since not all of their
+# loads are far. Moving the buffer halves the longest wire and adds no level
+# to the tree, whose insertion is at its limit in the cmd_queue branch. The
+# moved buffer counts as a new cell, so it is legalized and its nets are
+# routed again.
+proc eco_is_register {iterm} {
+    return [regexp {^sg13g2_(s?df|dl[lh])} [[[$iterm getInst] getMaster] getName]]
+}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * [$block getDefUnits]} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} continue
+    if {[llength [lsearch -all -inline -not [lmap iterm $far {eco_is_register $iterm}] 1]] > 0} continue
+    set worst [tcl::mathfunc::max {*}[lmap pin [eco_timer_pins $far] {get_property $pin slew_max}]]
+    if {$worst <= 0.175} continue
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    dict unset before [$inst getName]
+    puts "ECO fix: [$inst getName] moved to the centre of its [llength $loads] loads, [llength $far] far loads at [format %.3f $worst] ns"
+    incr moved
+}
+puts "ECO fix: $moved leaf clock buffers moved"
+
+# Trim the core clock's insertion. The limit is 3.5 ns from the ref_clk pad
+# at the slow corner (Fling-AMB requirements, clock insertion), and the tree
+# stage balances every branch to the latest, with delay cells in the early
+# ones. In run release_18 the check found 24 cmd_queue flops at up to 3.649
+# ns, behind twelve buffers and gates, five of them a buf_4 or buf_8; with
+# those upsized, a trial found write-data buffer flops behind three
+# dlygate4sd2_1 of the tree's balancing at 3.549 ns. So for each register over
+# insertion_trim ns (this stage times maximum RC, the check nominal RC), the
+# cells on its clock path from the register up to its root gate (or the root
+# buffers of the ungated branches) get a faster size, the nearest first, until
+# the estimated saving covers the excess: a buf_4 or buf_8 becomes a buf_16
+# (0.06 and 0.03 ns), a dlygate4sd3_1 a dlygate4sd2_1 (0.25 ns) and a
+# dlygate4sd2_1 a dlygate4sd1_1 (0.07 ns). It runs in every round, on that
+# round's extraction; setup and hold are repaired after it.
+set insertion_trim 3.40
+set insertion_steps {
+    sg13g2_buf_4 {sg13g2_buf_16 0.06}
+    sg13g2_buf_8 {sg13g2_buf_16 0.03}
+    sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 0.25}
+    sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 0.07}
+}
+
+# Return the latest rising arrival in ns at a pin of any of the clocks
+proc eco_latest_arrival {pin clocks} {
+    set latest ""
+    foreach clock $clocks {
+        set arrival [eco_clock_arrival $pin $clock]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+proc eco_trim_insertion {limit} {
+    worst_slack -max
+    set clocks [concat core_clk [gate_clocks]]
+    set pad [eco_clock_arrival [sta::get_port_pin [get_ports ref_clk]] core_clk]
+    set late 0
+    set worst 0.0
+    set resize {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clocks]] {
+        if {[string match "sg13g2_*lgcp_*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [eco_latest_arrival $pin $clocks]
+        if {$arrival eq ""} continue
+        set excess [expr {$arrival - $pad - $limit}]
+        if {$excess <= 0} continue
+        incr late
+        set worst [expr {max($worst, $excess + $limit)}]
+        set iterm [sta::sta_to_db_pin $pin]
+        while {$excess > 0} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[string match "*clkroot_*" $name] || [string match "*clkfull_root*" $name]} break
+            if {[string match "sg13g2_*lgcp_*" $master]} {
+                set iterm [$inst findITerm CLK]
+                set upper [[$iterm getNet] getFirstOutput]
+                if {$upper eq "NULL" || [string match "*clkroot_gates*" [[$upper getInst] getName]]} break
+                continue
+            }
+            if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_dlygate*" $master]} break
+            if {[dict exists $resize $name]} {
+                set excess [expr {$excess - [lindex [dict get $resize $name] 1]}]
+            } elseif {[dict exists $::insertion_steps $master]} {
+                dict set resize $name [dict get $::insertion_steps $master]
+                set excess [expr {$excess - [lindex [dict get $resize $name] 1]}]
+            }
+            set iterm [$inst findITerm A]
+        }
+    }
+    dict for {name step} $resize {
+        replace_cell [get_cells $name] [lindex $step 0]
+    }
+    puts "ECO fix: $late registers over $limit ns of insertion (worst [format %.3f $worst] ns), [dict size $resize] clock cells on their paths resized"
+}
+
 # Delay the half_clk port registers that are still more than 0.3 ns ahead of
 # the mean
 eco_delay_port_registers half_clk [all_outputs] out 0.3 0.03 \
@@ -137,6 +262,7 @@ eco_delay_port_registers half_clk [all_outputs] out 0.3 0.03 \
 # wires, and sign-off found three u_mbist paths at -0.60 ns that the one
 # round of run release_2 had seen met
 proc eco_fix_repair {} {
+    eco_trim_insertion $::insertion_trim
     eco_repair_design 20
     puts "ECO fix: [eco_buffer_slow_edges 2.0 ecofix_slew_$::eco_round] slow edges buffered"
     puts "ECO fix: [eco_buffer_macro_pins 0.45 ecofix_macro_$::eco_round] macro pin nets buffered"
