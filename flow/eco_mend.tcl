@@ -14,8 +14,8 @@
 # bist and shift at the slow and fast corners in turn.
 #
 # At the slow corner in func and bist it first repairs setup of the register
-# paths with mend_setup_margin ns to spare, by sizing and buffering, without
-# removing buffers (hold delay cells among them): in run release_18 the last
+# paths with mend_setup_margin ns to spare, by giving cells on the failing
+# paths a stronger drive (eco_mend_setup): in run release_18 the last
 # setup repair had been that of the receive stage, and sign-off found three
 # u_deframer to u_config_regs paths at -0.063 ns at the slow corner, which the
 # hold stages between had left as they were. The fast-corner stages that
@@ -38,32 +38,78 @@ set mend_setup_margin 0.05
 
 # Repair setup of the register paths at the slow corner: the dram_dq read
 # inputs (timed on the board model) and the outputs (timed against the
-# forwarded clocks) stay out, as in eco_repair_timing. The resizer stops on
-# a net whose global route it cannot read (RSZ-0074, seen on
-# u_core/config_data[18] in the fix stage of run release_18): it then
-# repairs on placement estimates, and the round's routing and extraction
-# time the result on its own wires.
+# forwarded clocks) stay out, as in eco_repair_timing. repair_timing cannot
+# serve here: on this database it stops on nets whose global route it cannot
+# read (RSZ-0074 on u_core/u_config_regs/_0699_ in a trial of run
+# release_18's database), and on placement estimates it found no violation
+# and left the session's parasitics unusable for the next round (EST-0104).
+# So each cell on a path under the margin, the data path's flops included and
+# the clock tree left out, is a candidate for the next drive strength of its
+# own function, and the two with the largest stage delay on each path take
+# it. Resizing needs no new wire estimate: the timer keeps the extracted
+# wires and takes the new pin capacitances. Return the number of cells
+# resized.
+proc eco_next_size {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]} {
+        return ""
+    }
+    if {![dict exists $::eco_sizes $base]} {
+        return ""
+    }
+    set next ""
+    foreach candidate [dict get $::eco_sizes $base] {
+        if {$candidate > $size && ($next eq "" || $candidate < $next)} {
+            set next $candidate
+        }
+    }
+    return [expr {$next eq "" ? "" : "${base}_$next"}]
+}
+set ::eco_sizes {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> base size]
+                && [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1} [$master getName]] < 0} {
+            dict lappend ::eco_sizes $base $size
+        }
+    }
+}
 proc eco_mend_setup {} {
     set margin [expr {$::mend_setup_margin * $::eco_round}]
     set_false_path -setup -from [get_ports dram_dq*]
     set_false_path -setup -to [eco_forwarded_outputs]
     set worst [worst_slack -max]
-    puts "ECO mend: $::eco_mode setup at the slow corner [format %.4f $worst] ns before repair, margin $margin ns"
-    if {$worst >= $margin} {
-        return
-    }
-    set repair [list repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 5 \
-        -skip_buffer_removal -skip_gate_cloning -verbose]
-    if {[catch $repair message]} {
-        if {![string match "*RSZ-0074*" $message]} {
-            error $message
+    puts "ECO mend: $::eco_mode setup at the slow corner [format %.4f $worst] ns before resizing, margin $margin ns"
+    set resize {}
+    set paths 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+        incr paths
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                set iterm [sta::sta_to_db_pin $pin]
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                    set inst [$iterm getInst]
+                    set next [eco_next_size [[$inst getMaster] getName]]
+                    if {$next ne "" && ![[$inst getMaster] isBlock]} {
+                        lappend stages [list [$inst getName] $next [expr {$arrival - $previous}]]
+                    }
+                }
+            }
+            set previous $arrival
         }
-        puts "ECO mend: repair_timing stopped on RSZ-0074, repeated on placement estimates"
-        estimate_parasitics -placement
-        {*}$repair
-        eco_read_spefs $::eco_spef_name
+        foreach stage [lrange [lsort -real -decreasing -index 2 $stages] 0 1] {
+            dict set resize [lindex $stage 0] [lindex $stage 1]
+        }
     }
-    puts "ECO mend: $::eco_mode setup at the slow corner [format %.4f [worst_slack -max]] ns after repair"
+    dict for {name master} $resize {
+        replace_cell [get_cells $name] $master
+    }
+    puts "ECO mend: $paths paths under $margin ns, [dict size $resize] cells resized, setup [format %.4f [worst_slack -max]] ns after"
+    return [dict size $resize]
 }
 
 proc eco_mend_stage {} {

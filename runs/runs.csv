@@ -47,3 +47,4 @@ release_16,911c1b4,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows
 eco1_9,911c1b4,eco1 signoff (SIGNOFF OPEN: only the base's dram_dq tool and pad rows; counters +0.217; 2356 cells added 564 removed 0 moved; release 1.2.1),-4.604,-35.96,0.032,,0,1991282,21407
 trial_17,a9fb018,signoff of the trial flow of release 1.3 (SIGNOFF OPEN on the dram_dq tool and pad rows; parts from release_17 at the receive ECO stage),-4.483,-34.17,0.034,0,0,2033779,21846
 release_17,a9fb018,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows; release 1.3),-4.446,-34.14,0.042,0,0,2033779,21848
+release_18,d1ef345,signoff of the run resumed after the ECO fix stage stopped (SIGNOFF FAIL: clock slew 158.68 ps at three cmd_queue flops; three config_regs setup paths to -0.063 ns; the dram_dq tool and pad rows; insertion check 3.649 ns against 3.5; release 1.4),-4.238,-32.73,0.046,0,0,2033779,22032
