@@ -14,8 +14,8 @@
 # bist and shift at the slow and fast corners in turn.
 #
 # At the slow corner in func and bist it first repairs setup of the register
-# paths with mend_setup_margin ns to spare, by giving cells on the failing
-# paths a stronger drive (eco_mend_setup): in run release_18 the last
+# paths with mend_setup_margin ns to spare, by useful skew at the capture
+# registers (eco_mend_setup): in run release_18 the last
 # setup repair had been that of the receive stage, and sign-off found three
 # u_deframer to u_config_regs paths at -0.063 ns at the slow corner, which the
 # hold stages between had left as they were. The fast-corner stages that
@@ -36,80 +36,84 @@ set mend_margin 0.03
 # reads worse once its nets are routed and extracted
 set mend_setup_margin 0.05
 
-# Repair setup of the register paths at the slow corner: the dram_dq read
-# inputs (timed on the board model) and the outputs (timed against the
-# forwarded clocks) stay out, as in eco_repair_timing. repair_timing cannot
-# serve here: on this database it stops on nets whose global route it cannot
-# read (RSZ-0074 on u_core/u_config_regs/_0699_ in a trial of run
-# release_18's database), and on placement estimates it found no violation
-# and left the session's parasitics unusable for the next round (EST-0104).
-# So each cell on a path under the margin, the data path's flops included and
-# the clock tree left out, is a candidate for the next drive strength of its
-# own function, and the two with the largest stage delay on each path take
-# it. Resizing needs no new wire estimate: the timer keeps the extracted
-# wires and takes the new pin capacitances. Return the number of cells
-# resized.
-proc eco_next_size {master} {
-    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]} {
-        return ""
-    }
-    if {![dict exists $::eco_sizes $base]} {
-        return ""
-    }
-    set next ""
-    foreach candidate [dict get $::eco_sizes $base] {
-        if {$candidate > $size && ($next eq "" || $candidate < $next)} {
-            set next $candidate
-        }
-    }
-    return [expr {$next eq "" ? "" : "${base}_$next"}]
-}
-set ::eco_sizes {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> base size]
-                && [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1} [$master getName]] < 0} {
-            dict lappend ::eco_sizes $base $size
-        }
-    }
-}
+# Mend setup of the register paths at the slow corner by useful skew: the
+# dram_dq read inputs (timed on the board model) and the outputs (timed
+# against the forwarded clocks) stay out, as in eco_repair_timing. Neither
+# repair_timing nor resizing serves here. In a trial on run release_18's
+# database repair_timing stopped on a net whose global route it cannot read
+# (RSZ-0074 on u_core/u_config_regs/_0699_), found nothing on placement
+# estimates and left the next round's parasitics unusable (EST-0104); sizing
+# up the slowest cells of the four paths under 0.05 ns took them from +0.001
+# to -0.152 ns once routed, since the larger cells moved up to 13 um. So a
+# register (not a clock gate) whose setup slack is under the margin gets a
+# buffer in front of its clock pin (a buf_4, about 0.12 ns at the slow corner,
+# or a dlygate4sd1_1, about 0.25 ns, whichever covers the need), where the
+# paths that it
+# launches keep the margin after the delay, its hold slack at this corner is
+# at least the delay and 0.25 ns (the fast-corner stage that follows mends
+# hold by delay cells on data), and its insertion stays within 3.40 ns at
+# maximum RC (the fix stage's trim). Return the number of buffers.
+set skew_cells {sg13g2_buf_4 0.12 sg13g2_dlygate4sd1_1 0.25}
 proc eco_mend_setup {} {
     set margin [expr {$::mend_setup_margin * $::eco_round}]
     set_false_path -setup -from [get_ports dram_dq*]
     set_false_path -setup -to [eco_forwarded_outputs]
     set worst [worst_slack -max]
-    puts "ECO mend: $::eco_mode setup at the slow corner [format %.4f $worst] ns before resizing, margin $margin ns"
-    set resize {}
-    set paths 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-        incr paths
-        set stages {}
-        set previous ""
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-                set iterm [sta::sta_to_db_pin $pin]
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-                    set inst [$iterm getInst]
-                    set next [eco_next_size [[$inst getMaster] getName]]
-                    if {$next ne "" && ![[$inst getMaster] isBlock]} {
-                        lappend stages [list [$inst getName] $next [expr {$arrival - $previous}]]
-                    }
-                }
+    puts "ECO mend: $::eco_mode setup at the slow corner [format %.4f $worst] ns, margin $margin ns"
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+        if {[string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} continue
+        dict set ends [$inst getName] [list [get_full_name $pin] [get_property $path slack]]
+    }
+    set clocks [concat core_clk [gate_clocks]]
+    set pad [eco_clock_arrival [sta::get_port_pin [get_ports ref_clk]] core_clk]
+    set count 0
+    dict for {name end} $ends {
+        lassign $end endpoint slack
+        set need [expr {$margin - $slack}]
+        set cell ""
+        foreach {candidate delay} $::skew_cells {
+            if {$delay >= $need} {
+                set cell $candidate
+                break
             }
-            set previous $arrival
         }
-        foreach stage [lrange [lsort -real -decreasing -index 2 $stages] 0 1] {
-            dict set resize [lindex $stage 0] [lindex $stage 1]
+        if {$cell eq ""} {
+            puts "ECO mend: $endpoint at [format %.4f $slack] ns left, more than [lindex $::skew_cells end] ns missing"
+            continue
         }
+        set clock_pin [get_pins $name/CLK]
+        set launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+        set out [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : 1e9}]
+        set held [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1]
+        set hold [expr {[llength $held] > 0 ? [get_property [lindex $held 0] slack] : 1e9}]
+        set arrival ""
+        foreach clock $clocks {
+            set found [eco_clock_arrival $clock_pin $clock]
+            if {$found ne "" && ($arrival eq "" || $found > $arrival)} {
+                set arrival $found
+            }
+        }
+        set insertion [expr {$arrival eq "" ? 0.0 : $arrival - $pad}]
+        if {$out < $delay + $margin || $hold < $delay + 0.25 || $insertion + $delay > 3.40} {
+            puts [format "ECO mend: %s at %.4f ns left: launched paths %.4f ns, hold %.4f ns, insertion %.3f ns" \
+                $endpoint $slack $out $hold $insertion]
+            continue
+        }
+        lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ecoskew_${::eco_mode}_${::eco_round}_$count -net_name ecoskew_${::eco_mode}_${::eco_round}_$count
+        puts [format "ECO mend: %s at %.4f ns, a %s in front of its clock pin (launched paths %.4f ns, hold %.4f ns, insertion %.3f ns)" \
+            $endpoint $slack $cell $out $hold $insertion]
+        incr count
     }
-    dict for {name master} $resize {
-        replace_cell [get_cells $name] $master
-    }
-    puts "ECO mend: $paths paths under $margin ns, [dict size $resize] cells resized, setup [format %.4f [worst_slack -max]] ns after"
-    return [dict size $resize]
+    puts "ECO mend: [dict size $ends] registers under $margin ns, $count clock pin buffers"
+    return $count
 }
 
 proc eco_mend_stage {} {
