@@ -18,6 +18,7 @@ set eco_from $::env(ECO_FROM)
 set eco_name fix
 set timing_corners {slow fast}
 source flow/eco_setup.tcl
+source flow/clock_trim.tcl
 
 # Return the net at the top of the buffer chain that drives a net
 proc tree_root {net} {
@@ -160,13 +161,8 @@ foreach net [$block getNets] {
     if {[llength [lsearch -all -inline -not [lmap iterm $far {eco_is_register $iterm}] 1]] > 0} continue
     set worst [tcl::mathfunc::max {*}[lmap pin [eco_timer_pins $far] {get_property $pin slew_max}]]
     if {$worst <= 0.175} continue
-    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
     set inst [$driver getInst]
-    set master [$inst getMaster]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2}]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    eco_centre_on_loads $inst $loads
     dict unset before [$inst getName]
     puts "ECO fix: [$inst getName] moved to the centre of its [llength $loads] loads, [llength $far] far loads at [format %.3f $worst] ns"
     incr moved
@@ -185,72 +181,9 @@ puts "ECO fix: $moved leaf clock buffers moved"
 # buffers of the ungated branches) get a faster size, the nearest first, until
 # the estimated saving covers the excess: a buf_4 or buf_8 becomes a buf_16
 # (0.06 and 0.03 ns), a dlygate4sd3_1 a dlygate4sd2_1 (0.25 ns) and a
-# dlygate4sd2_1 a dlygate4sd1_1 (0.07 ns). It runs in every round, on that
-# round's extraction; setup and hold are repaired after it.
-set insertion_trim 3.40
-set insertion_steps {
-    sg13g2_buf_4 {sg13g2_buf_16 0.06}
-    sg13g2_buf_8 {sg13g2_buf_16 0.03}
-    sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 0.25}
-    sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 0.07}
-}
-
-# Return the latest rising arrival in ns at a pin of any of the clocks
-proc eco_latest_arrival {pin clocks} {
-    set latest ""
-    foreach clock $clocks {
-        set arrival [eco_clock_arrival $pin $clock]
-        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
-            set latest $arrival
-        }
-    }
-    return $latest
-}
-
-proc eco_trim_insertion {limit} {
-    worst_slack -max
-    set clocks [concat core_clk [gate_clocks]]
-    set pad [eco_clock_arrival [sta::get_port_pin [get_ports ref_clk]] core_clk]
-    set late 0
-    set worst 0.0
-    set resize {}
-    foreach pin [all_registers -clock_pins -clock [get_clocks $clocks]] {
-        if {[string match "sg13g2_*lgcp_*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set arrival [eco_latest_arrival $pin $clocks]
-        if {$arrival eq ""} continue
-        set excess [expr {$arrival - $pad - $limit}]
-        if {$excess <= 0} continue
-        incr late
-        set worst [expr {max($worst, $excess + $limit)}]
-        set iterm [sta::sta_to_db_pin $pin]
-        while {$excess > 0} {
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            set name [$inst getName]
-            set master [[$inst getMaster] getName]
-            if {[string match "*clkroot_*" $name] || [string match "*clkfull_root*" $name]} break
-            if {[string match "sg13g2_*lgcp_*" $master]} {
-                set iterm [$inst findITerm CLK]
-                set upper [[$iterm getNet] getFirstOutput]
-                if {$upper eq "NULL" || [string match "*clkroot_gates*" [[$upper getInst] getName]]} break
-                continue
-            }
-            if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_dlygate*" $master]} break
-            if {[dict exists $resize $name]} {
-                set excess [expr {$excess - [lindex [dict get $resize $name] 1]}]
-            } elseif {[dict exists $::insertion_steps $master]} {
-                dict set resize $name [dict get $::insertion_steps $master]
-                set excess [expr {$excess - [lindex [dict get $resize $name] 1]}]
-            }
-            set iterm [$inst findITerm A]
-        }
-    }
-    dict for {name step} $resize {
-        replace_cell [get_cells $name] [lindex $step 0]
-    }
-    puts "ECO fix: $late registers over $limit ns of insertion (worst [format %.3f $worst] ns), [dict size $resize] clock cells on their paths resized"
-}
+# dlygate4sd2_1 a dlygate4sd1_1 (0.07 ns). It runs in every round
+# (eco_fix_repair below), on that round's extraction; setup and hold are
+# repaired after it. The procedures are in flow/clock_trim.tcl.
 
 # Delay the half_clk port registers that are still more than 0.3 ns ahead of
 # the mean

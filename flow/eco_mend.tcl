@@ -52,8 +52,10 @@ set mend_setup_margin 0.05
 # launches keep the margin after the delay, its hold slack at this corner is
 # at least the delay and 0.25 ns (the fast-corner stage that follows mends
 # hold by delay cells on data), and its insertion stays within 3.40 ns at
-# maximum RC (the fix stage's trim). Return the number of buffers.
+# maximum RC (insertion_trim of flow/clock_trim.tcl). Return the number of
+# buffers.
 set skew_cells {sg13g2_buf_4 0.12 sg13g2_dlygate4sd1_1 0.25}
+source flow/clock_trim.tcl
 proc eco_mend_setup {} {
     set margin [expr {$::mend_setup_margin * $::eco_round}]
     set_false_path -setup -from [get_ports dram_dq*]
@@ -91,15 +93,9 @@ proc eco_mend_setup {} {
         set out [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : 1e9}]
         set held [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1]
         set hold [expr {[llength $held] > 0 ? [get_property [lindex $held 0] slack] : 1e9}]
-        set arrival ""
-        foreach clock $clocks {
-            set found [eco_clock_arrival $clock_pin $clock]
-            if {$found ne "" && ($arrival eq "" || $found > $arrival)} {
-                set arrival $found
-            }
-        }
+        set arrival [eco_latest_arrival $clock_pin $clocks]
         set insertion [expr {$arrival eq "" ? 0.0 : $arrival - $pad}]
-        if {$out < $delay + $margin || $hold < $delay + 0.25 || $insertion + $delay > 3.40} {
+        if {$out < $delay + $margin || $hold < $delay + 0.25 || $insertion + $delay > $::insertion_trim} {
             puts [format "ECO mend: %s at %.4f ns left: launched paths %.4f ns, hold %.4f ns, insertion %.3f ns" \
                 $endpoint $slack $out $hold $insertion]
             continue

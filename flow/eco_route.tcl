@@ -628,7 +628,7 @@ proc eco_read_spefs {name} {
     global flow_dir timing_corners
     set ::eco_spef_name $name
     foreach corner $timing_corners {
-        set spef $flow_dir/${name}_[dict get {slow max fast min} $corner].spef
+        set spef $flow_dir/${name}[dict get {slow _max fast _min typ {}} $corner].spef
         if {[llength $timing_corners] > 1} {
             read_spef -corner $corner $spef
         } else {

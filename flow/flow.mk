@@ -115,7 +115,7 @@ $(FLOW_DIR)/5_eco.odb: flow/eco.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_route.odb
 
 # Divider resets, far clock loads, half_clk port registers, then slew, macro
 # pin edges, setup and hold in func again, in rounds with extraction between
-$(FLOW_DIR)/5_eco_fix.odb: flow/eco_fix.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/5_eco_fix.odb: flow/eco_fix.tcl flow/clock_trim.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco.odb
 	$(call eco_step,ECO_FROM=5_eco ECO_TO=5_eco_fix,flow/eco_fix.tcl,eco_fix)
 
 # The core flops that sample the receive domains after the receive capture
@@ -137,10 +137,17 @@ $(FLOW_DIR)/5_eco_hold.odb: flow/eco_hold.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_r
 $(FLOW_DIR)/5_eco_read.odb: flow/eco_read.tcl flow/read_edge.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_hold.odb
 	$(call eco_step,ECO_FROM=5_eco_hold ECO_TO=5_eco_read,flow/eco_read.tcl,eco_read)
 
+# The core clock's insertion at the slow corner and the clock edges at the
+# typical corner, judged again after the receive, hold and read stages
+$(FLOW_DIR)/5_eco_clock.odb: flow/eco_clock.tcl flow/clock_trim.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_read.odb
+	$(call eco_step,ECO_CORNERS=slow ECO_FROM=5_eco_read ECO_TO=5_eco_clock_slow,flow/eco_clock.tcl,eco_clock_slow)
+	$(call eco_step,ECO_CORNERS=typ ECO_FROM=5_eco_clock_slow ECO_TO=5_eco_clock,flow/eco_clock.tcl,eco_clock_typ)
+
 # Hold of every mode at each corner alone on the finished database, since
-# each stage's edits and routes move the paths of the modes before it
-$(FLOW_DIR)/5_eco_mend.odb: flow/eco_mend.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_read.odb
-	$(call eco_step,ECO_MODE=func ECO_CORNERS=slow ECO_FROM=5_eco_read ECO_TO=5_eco_mend_1,flow/eco_mend.tcl,eco_mend_func_slow)
+# each stage's edits and routes move the paths of the modes before it, and
+# setup at the slow corner in func and bist
+$(FLOW_DIR)/5_eco_mend.odb: flow/eco_mend.tcl flow/clock_trim.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/5_eco_clock.odb
+	$(call eco_step,ECO_MODE=func ECO_CORNERS=slow ECO_FROM=5_eco_clock ECO_TO=5_eco_mend_1,flow/eco_mend.tcl,eco_mend_func_slow)
 	$(call eco_step,ECO_MODE=func ECO_CORNERS=fast ECO_FROM=5_eco_mend_1 ECO_TO=5_eco_mend_2,flow/eco_mend.tcl,eco_mend_func_fast)
 	$(call eco_step,ECO_MODE=bist ECO_CORNERS=slow ECO_FROM=5_eco_mend_2 ECO_TO=5_eco_mend_3,flow/eco_mend.tcl,eco_mend_bist_slow)
 	$(call eco_step,ECO_MODE=bist ECO_CORNERS=fast ECO_FROM=5_eco_mend_3 ECO_TO=5_eco_mend_4,flow/eco_mend.tcl,eco_mend_bist_fast)

@@ -17,13 +17,15 @@ read_lef $platform/lef/bondpad_70x70.lef
 read_lef $sram_dir/lef/$macro_master.lef
 
 # Read timing views at the slow corner, and at the fast corner too where a stage
-# sets timing_corners to "slow fast" for hold repair. The macros' fast view is at -55 C.
+# sets timing_corners to "slow fast" for hold repair, or to typ where a stage
+# judges the clock slew as sign-off does. The macros' fast view is at -55 C.
 if {![info exists timing_corners]} {
     set timing_corners slow
 }
 set corner_views {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+    typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
 }
 if {[llength $timing_corners] > 1} {
     define_corners {*}$timing_corners
