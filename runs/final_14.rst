@@ -127,26 +127,146 @@ Weaknesses:
   during a refresh with the queue full; ``refresh`` (c, f) and ``core_reset``
   take it with fewer entries queued.
 
-Layout run
-----------
+Layout runs
+-----------
 
 Run ``release_18`` of d1ef345 (``make signoff THREADS=8 CPUS=7-14
 SIGNOFF_ARGS=--record`` on a clean clone) stopped in the third round of the
-ECO fix stage (RSZ-0074 in repair_timing on ``u_core/config_data[18]``). The
-second round's routed and extracted database (slow setup -0.231 ns, hold
-+0.092 ns) was already written, and ``make signoff`` was started again on
-the same clone, so it went on from that database: not one clean run.
-31b089d keeps that database when a later round stops on RSZ-0074; its
-eco_fix stage, rerun alone from the same ``5_eco.odb``, gives a database
-with the same checksum.
+ECO fix stage (RSZ-0074 in repair_timing on ``u_core/config_data[18]``), and
+``make signoff`` was started again on the same clone from the second round's
+database: not one clean run. 31b089d keeps that database when a later round
+stops on RSZ-0074; its fix stage, rerun alone from the same ``5_eco.odb``,
+gives a database with the same checksum. Sign-off: SIGNOFF FAIL. Setup at the
+slow corner missed on three ``u_deframer`` to ``u_config_regs`` paths
+(-0.063, -0.042 and -0.033 ns), and the clock slew at three ``u_cmd_queue``
+flops was 158.68 ps against 150 ps at the typical corner; the project's
+insertion check, read only afterwards, found 24 ``u_cmd_queue`` flops at up
+to 3.649 ns against the 3.5 ns of the requirements. 25 groups passed, among
+them bench (18 of 18), gatesim (24 of 24), mutants, crossings (16 of 16),
+DRC and LVS.
 
-Sign-off of the resumed run: SIGNOFF FAIL. Slack and electrical are open on
-the ``dram_dq`` rows as before, but setup at the slow corner now also misses
-on three register paths from ``u_deframer`` into ``u_config_regs`` (-0.063,
--0.042 and -0.033 ns), and clocks fails: the clock slew at three
-``u_cmd_queue`` flops is 158.68 ps against 150 ps at the typical corner. 25
-groups pass, among them bench (18 of 18), gatesim (24 of 24), mutants,
-crossings (16 of 16), DRC and LVS. ``make bench`` and ``make
-bench-depths`` pass every run at depths 8 and 24 (``read_return_cycles``
-24). The project's later checks of the run were not read. No timing ECO of
-the three paths or the clock slew was made.
+Causes, read on ``release_18``'s final database:
+
+- Slew: two ``cmd_queue`` leaves, each a buf_16 with five flops within
+  33 um and three about 245 um away (0.197 ns at the slow corner, 158.7 ps
+  at the typical). The fix stage buffers a leaf's loads only when all of
+  them stand over 250 um away, and upsizes only a buf_4 or buf_8.
+- Setup: the last setup repair was the receive stage's (-0.070 ns left);
+  the hold stages after it edit no setup path.
+- Insertion: the scheduler branch's registers sit behind twelve buffers and
+  gates; after the first ECOs' far-load buffers five of them were a buf_4 or
+  buf_8, and the tree stage balances every other branch to that one with
+  delay cells.
+
+Changes of the flow, each tried on ``release_18``'s routed database (run
+``trial_19``: the ECO stages from its ``5_eco.odb``, made again stage by
+stage as each change came, at ``THREADS=6``):
+
+- The fix stage moves a leaf buffer to the centre of its loads where its
+  far flops (over 150 um) get more than 0.175 ns, and trims the core
+  clock's insertion in every round: for each register over 3.40 ns at
+  maximum RC, the buf_4, buf_8 and balancing delay cells on its path below
+  its root gate take a faster size until their estimated saving covers the
+  excess (flow/clock_trim.tcl).
+- A clock stage after the read stage (flow/eco_clock.tcl) judges both again
+  on the last extraction, since the receive stage's delay cells ahead of the
+  northbound samplers took seven ``u_nb_merge`` flops to 3.520 ns in the
+  trial: at the slow corner the same trim, where a buffer is upsized only
+  behind a buf_8 or buf_16 and one receive delay cell may go while its
+  register stays at 3.0 ns or more (the receive stage's capture clocks stood
+  at 1.9 and 2.6 ns); at the typical corner, which the flow now reads, a
+  stronger or moved driver for every register clock pin over 0.135 ns.
+- The mend stages at the slow corner in func and bist mend setup by useful
+  skew: a register under the margin (0.05 ns, 0.10 and 0.15 in later rounds)
+  takes a buf_4 or a dlygate4sd1_1 in front of its clock pin where the paths
+  it launches keep the margin, its hold slack is at least the delay and
+  0.25 ns, and its insertion stays within 3.40 ns. repair_timing stopped on
+  RSZ-0074 there in the trial, and sizing up the slowest cells of the failing
+  paths made them worse once routed (+0.001 to -0.152 ns, cells moved up to
+  13 um).
+
+On ``trial_19`` the final database read 1.835 to 3.428 ns in the insertion
+check, 142.65 ps of clock slew at the typical corner, and sign-off's slack,
+clocks and electrical groups failed only the ``dram_dq`` rows (-3.880 ns at
+the slow corner; the typical corner now met at +0.166 ns).
+
+Run ``release_19``: ``make signoff THREADS=8 CPUS=7-14 SIGNOFF_ARGS=--record``
+on a clean clone of f2fdd9b, stopped when it had written the read stage's
+database; the same tree was then checked out at 1869a8a, whose changed
+scripts act in the stages up to the read stage as f2fdd9b's (the trim moved
+to flow/clock_trim.tcl with the fix stage's rule, a typical view and its SPEF
+name that those stages do not read), their file dates were set before the
+run's start so that make kept those stages, and ``make signoff`` went on
+from the clock stage. The ECO and timing lines of the fix, receive, read and
+clock stages' logs of ``release_19`` equal ``trial_19``'s, although the
+databases' checksums differ (the trial's route is ``release_18``'s). A clean
+run of 1869a8a was not made. The checksums are in runs/release_19.checksums.
+
+Sign-off of ``release_19``::
+
+    OPEN  electrical   19 of 28 items passed
+    OPEN  slack        55 of 57 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  crossings    16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          24 of 24 items passed
+    SIGNOFF OPEN amb_chip (not signed off): 26 passed; open: slack, electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (``release_17``)
+     - release 1.4 (``release_18``)
+     - release 1.4.1 (``release_19``)
+   * - worst register-path setup, slow corner
+     - +0.034 ns
+     - -0.063 ns
+     - +0.007 ns (a ``u_cmd_queue`` clock gate's enable; +0.136 ns next)
+   * - ``dram_dq`` read setup under the port model, slow and typical
+     - -4.446 and -0.200 ns
+     - -4.238 and -0.070 ns
+     - -3.880 ns and +0.166 ns (met)
+   * - worst hold
+     - +0.042 ns
+     - +0.046 ns
+     - +0.048 ns (shift, slow corner)
+   * - clock slew at the typical corner (limit 150 ps)
+     - within
+     - 158.68 ps
+     - 142.65 ps
+   * - insertion of ``core_clk`` (limit 3.5 ns)
+     - 1.889 to 3.494 ns
+     - 1.825 to 3.649 ns
+     - 1.835 to 3.428 ns
+   * - placed cells, utilization
+     - 21,848, 58.03%
+     - 22,032, 58.25%
+     - 22,113, 58.38%
+
+The mend stages put 44 buffers ahead of register clock pins for setup in
+func (3, 5 and 36 in the three rounds at the slow corner; none in bist); the
+clock stage removed 8 receive delay cells and moved one leaf buffer.
+
+The project's checks of the same run pass but the power budget: insertion
+(1.835 to 3.428 ns), pass-through with pad delays (7.99 and 9.07 cycles),
+read path with the SDRAM's own edge (setup +4.908 and hold +0.109 ns at the
+slow corner, +5.957 and +0.599 ns at the fast), four state, utilization
+(58.38%), scan flush (53,904 checks), scan IR (0.146% ``VDD``), workload IR
+(0.485% at worst), views (13 of 13) and ``make bench-depths`` (18 of 18 runs
+at each depth, ``read_return_cycles`` 24 at both). The power budget misses:
+idle 36.7% and quarter load 56.5% of full load (3.517, 5.414 and 9.576 mW;
+limits 20% and 45%). The six extra runs pass on the final netlist
+(``counters`` in 916 s, the others in 7 to 26 s). ``make signoff`` ended
+with status 2 from the power budget: the part at f2fdd9b took 2 h 15 min
+(to the read stage), the part at 1869a8a 2 h 10 min.
+
+Not run
+-------
+
+- A clean ``make signoff`` of 1869a8a.
+- ``signoff run --release``: items are open.

@@ -48,3 +48,5 @@ eco1_9,911c1b4,eco1 signoff (SIGNOFF OPEN: only the base's dram_dq tool and pad 
 trial_17,a9fb018,signoff of the trial flow of release 1.3 (SIGNOFF OPEN on the dram_dq tool and pad rows; parts from release_17 at the receive ECO stage),-4.483,-34.17,0.034,0,0,2033779,21846
 release_17,a9fb018,signoff (SIGNOFF OPEN: slack and electrical tool and pad rows; release 1.3),-4.446,-34.14,0.042,0,0,2033779,21848
 release_18,d1ef345,signoff of the run resumed after the ECO fix stage stopped (SIGNOFF FAIL: clock slew 158.68 ps at three cmd_queue flops; three config_regs setup paths to -0.063 ns; the dram_dq tool and pad rows; insertion check 3.649 ns against 3.5; release 1.4),-4.238,-32.73,0.046,0,0,2033779,22032
+trial_19,f2fdd9b/1869a8a,trial of the ECO stages on release_18's routed database (fix to read at 038702f and f2fdd9b; clock and mend at 1869a8a); sign-off slack clocks and electrical only (open only on the dram_dq rows; clock slew 142.65 ps; insertion check 3.428 ns),-3.880,-30.33,0.048,0,0,2033779,
+release_19,f2fdd9b/1869a8a,signoff (SIGNOFF OPEN: slack and electrical dram_dq tool and pad rows; worst register path +0.007 ns; clock slew 142.65 ps; release 1.4.1),-3.880,-30.33,0.048,0,0,2033779,22113

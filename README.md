@@ -10,37 +10,33 @@ IHP SG13G2 with its pad ring (94 pads), eight two-port SRAM macros and a
 ![Routed design](doc/layout_final.png)
 
 The picture, drawn by flow/layout_image.py in the final stage, is the final
-layout of run `release_17`, the run of record of release 1.3
-(runs/final_13.rst): the die with its pad ring on the left, and the core
+layout of run `release_19`, the run of record of release 1.4.1
+(runs/final_14.rst): the die with its pad ring on the left, and the core
 enlarged on the right, with the SRAM macros and each cell coloured by its
 unit. Supply straps and wires are not drawn, and filler cells are pale grey.
 
 ## Status
 
-Release 1.4 (d1ef345, the scheduler's passing of a waiting write, issue of
-the queue bound at depth 8 after a long round trip at CL 3) has no signed-off
-layout: its run `release_18` stopped in the ECO fix stage and was resumed
-from the saved database, and its sign-off gives SIGNOFF FAIL (three
-`u_config_regs` setup paths at -0.063 ns at worst and a clock slew of
-158.68 ps at three `u_cmd_queue` flops), runs/final_14.rst. The RTL, bench
-(all 18 runs at depths 8 and 24), Murphi model and `make queue-bound` pass;
-CI passed on clean clones of d1ef345 and 31b089d. The hand-off below stays
-release 1.3.
-
-The design is not signed off. The hand-off is release 1.3, commit a9fb018,
-run `release_17`: one clean `make signoff THREADS=8 CPUS=7-14
-SIGNOFF_ARGS=--record`, SIGNOFF OPEN on the rows that were open before (the
-`dram_dq` read-setup `tool:` rows and the `dram_dq` pad load, review finding
-P4), with the power ratios in the project's rows. Main after it adds one
-bench change (c4bae1a: `init_writes` queues two writes, which catches
-sign-off's mutant 93, under *Open*) and the records; CI passed on a clean
-clone of c4bae1a with an empty HOME in 40 min.
+The design is not signed off. The hand-off is release 1.4.1, run
+`release_19`: `make signoff THREADS=8 CPUS=7-14 SIGNOFF_ARGS=--record` on a
+clean clone of f2fdd9b through the read ECO stage, continued on the same tree
+at 1869a8a from the new clock stage (runs/final_14.rst, Layout runs), with
+SIGNOFF OPEN on the rows that were open before (the `dram_dq` read-setup
+`tool:` rows and the `dram_dq` pad load, review finding P4), and the power
+ratios in the project's rows. The run is therefore not one clean `make
+signoff` of one commit: 1869a8a's changes to the scripts of the stages up
+to the read stage act there as f2fdd9b's did, and a clean run of 1869a8a was
+not made. Release 1.4
+(d1ef345, run `release_18`) had no clean run and failed sign-off on a clock
+slew and three setup paths and the insertion check on 24 flops; 1.4.1 is the
+same design with the timing ECO stages changed. CI passed on a clean clone of
+1869a8a with an empty HOME in 48 min.
 
 The design is the frozen RTL with the patches of `eco/`, which
 `make sources` applies to a copy in `build/src`: the error counters of
 release 1.2 (a write with bit 16 set subtracts, an event in a write's cycle
-counts) and five mends (*Fling-AMB specification*, Write sequence numbers,
-Return-path reset, Calibration, Timing and Initialization):
+counts) and six mends (*Fling-AMB specification*, Write sequence numbers,
+Return-path reset, Calibration, Timing, Initialization and Scheduling):
 
 - A queued write keeps a data mark once its data is in, so it is issued with
   its own data however many channel writes pass it, for example while the
@@ -54,44 +50,64 @@ Return-path reset, Calibration, Timing and Initialization):
   of delay; beyond it CL 3 needs 12 (*Sizes and margins*, Read latency).
 - A `t_rp` of 0 is taken as one cycle in the bank times.
 - The power-up wait is 7,000 SDRAM cycles, 101.8 us at 7.27 ns.
+- A read in second place passes a head write that waits for its data, if the
+  read is of another bank, so that after a long round trip at CL 3 the queue
+  still holds at most eight accesses at `QUEUE_DEPTH` 8 (*Fling-AMB
+  specification*, Queue occupancy).
 
-The version field reads 0x03. The layout is a new run of the patched design
+The version field reads 0x04. The layout is a new run of the patched design
 from synthesis. The metal and cell ECO of releases 1.2 and 1.2.1
 (`flow/eco1*.mk`, `flow/eco1_*.tcl`, `flow/eco_diff.py`,
 `signoff/amb_chip_eco1.toml`) is outside the build and runs at 911c1b4.
 
-Release 1.3, run `release_17` at a9fb018:
+Release 1.4.1, run `release_19`, the flow to the read stage at f2fdd9b and from the clock stage at 1869a8a (R below):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full-load throughput (`read_return_cycles`) | 24 core cycles | 24, at `QUEUE_DEPTH` 8 and 24 | sign-off bench and `make bench-depths`, `release_17`, a9fb018 |
-| pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03 | `release_17`, a9fb018 |
-| bench | every run passes | 12 of 12 sign-off runs and the 5 extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`), at `QUEUE_DEPTH` 8 and 24 | `release_17`, a9fb018 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.6% branches; 28 of 30 and 19 of 20 | `release_17`, a9fb018 |
-| gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24; the 5 extra runs pass on the final netlist (`make gate-extra`: `counters` in 616 s, the four new runs in 5 to 20 s) | `release_17`, a9fb018 |
-| crossings | every crossing listed, with its structure | 16 of 16 entries; the return-path hold into the return reset synchronizer's first stage | `release_17`, a9fb018 |
-| setup slack, every mode, slow and typical corner | 0 | every register path met (worst +0.034 ns at the slow corner); the eight `dram_dq` read inputs miss by up to 4.446 ns at the slow corner and 0.200 ns at the typical corner under the tool's port model (`tool:`) | `release_17`, a9fb018 |
-| hold slack, every mode and corner | 0 | met everywhere: worst +0.042 ns (shift, slow corner), +0.049 ns at the fast corner | `release_17`, a9fb018 |
-| slew, capacitance, fanout | Liberty's and the constraints' | every pin within its limits but the `dram_dq` pad pins, which carry 10.36 to 10.39 pF against the kit's 10 pF and load the board's driver model with the same (open) | `release_17`, a9fb018 |
-| cells | 13,500 planned, at most 27,000 | 14,917 logic cells, 15,939 with buffers, from synthesis; 21,848 placed cells; 2,987 registers | `release_17`, a9fb018 |
-| utilization of the core region | 53% | 58.03% after repair, tree and ECO cells | `release_17`, a9fb018 |
-| die area | at most 10,562,500 um2 | 10,562,500 um2 (3250 um square) | `release_17`, a9fb018 |
-| idle core power over full load | 20% (19% budgeted) | 38.9%: 3.576 mW against 9.193 mW (open) | `make power-budget` on the final netlist with extracted parasitics, `release_17`, a9fb018 |
-| quarter load power over full load | 45% | 58.0%: 5.333 mW (open) | same |
-| static IR drop at workload power | 1.6% | 0.081% (0.972 mV) | sign-off, `release_17`, a9fb018 |
-| project checks | pass | insertion 1.889 to 3.494 ns against 3.5 ns; pass-through with pad delays 7.93 cycles southbound and 9.03 northbound; read path with the SDRAM's own edge setup +4.337 ns and hold +0.394 ns at the slow corner; four-state, scan flush (8 chains of 373 or 374 flops), utilization, views (13 of 13), scan IR (0.099% `VDD`) and workload IR (0.247% at worst) pass, scan flush with 53,904 checks; the power budget misses | `release_17`, a9fb018 |
-| DRC, LVS, antennas, supply grid | clean | 0 markers; pass; none; pass | `release_17`, a9fb018 |
+| full-load throughput (`read_return_cycles`) | 24 core cycles | 24, at `QUEUE_DEPTH` 8 and 24 | sign-off bench and `make bench-depths`, R |
+| pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03 | R |
+| bench | every run passes | 12 of 12 sign-off runs and the 6 extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`, `burst_refresh`), at `QUEUE_DEPTH` 8 and 24 | R |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.6% branches; 28 of 30 and 20 of 20 | R |
+| gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24; the 6 extra runs pass on the final netlist (`counters` in 916 s, the others in 7 to 26 s) | R |
+| crossings | every crossing listed, with its structure | 16 of 16 entries; the return-path hold into the return reset synchronizer's first stage | R |
+| setup slack, every mode, slow and typical corner | 0 | every register path met (worst +0.007 ns at the slow corner, a `u_cmd_queue` clock gate's enable; +0.136 ns next); the eight `dram_dq` read inputs miss by up to 3.880 ns at the slow corner under the tool's port model (`tool:`) and meet at the typical corner (+0.166 ns) | R |
+| hold slack, every mode and corner | 0 | met everywhere: worst +0.048 ns (shift, slow corner), +0.051 ns at the fast corner | R |
+| clock slew | 150 ps | 142.65 ps at worst (typical corner) | R |
+| slew, capacitance, fanout | Liberty's and the constraints' | every pin within its limits but the `dram_dq` pad pins, which carry 10.36 to 10.39 pF against the kit's 10 pF and load the board's driver model with the same (open) | R |
+| cells | 13,500 planned, at most 27,000 | 14,902 logic cells, 15,928 with buffers, from synthesis; 22,113 placed cells; 2,987 registers | R |
+| utilization of the core region | 53% | 58.38% after repair, tree and ECO cells | R |
+| die area | at most 10,562,500 um2 | 10,562,500 um2 (3250 um square) | R |
+| idle core power over full load | 20% (19% budgeted) | 36.7%: 3.517 mW against 9.576 mW (open) | `make power-budget` on the final netlist with extracted parasitics, R |
+| quarter load power over full load | 45% | 56.5%: 5.414 mW (open) | same |
+| static IR drop at workload power | 1.6% | 0.113% (1.36 mV) | sign-off, R |
+| project checks | pass | insertion 1.835 to 3.428 ns against 3.5 ns; pass-through with pad delays 7.99 cycles southbound and 9.07 northbound; read path with the SDRAM's own edge setup +4.908 ns and hold +0.109 ns at the slow corner; four-state, scan flush (8 chains of 373 or 374 flops, 53,904 checks), utilization, views (13 of 13), scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass; the power budget misses | R |
+| DRC, LVS, antennas, supply grid | clean | 0 markers; pass; none; pass | R |
+
+R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
 
 ### Closed
 
-- The five faults of release 1.2.1 above, each with a bench run or check
-  that fails on 1.2.1's RTL and passes on 1.3's (runs/final_13.rst).
+- The queue bound at `QUEUE_DEPTH` 8 after a long calibration round trip at
+  CL 3: the bench run `burst_refresh` drops an access on release 1.3's RTL
+  (10 of 35 trials) and passes on 1.4's at depths 8 and 24, and `make
+  queue-bound` fails on 1.3's scheduler (85 cycles against 84) and passes on
+  1.4's (77) (runs/final_14.rst).
+- The documents state tMRD as fixed, `sdram_ready` one SDRAM cycle after
+  MODE REGISTER SET and `dram_dqm` low tMRD after it, and derive the host
+  contract for the default refresh interval, whose 248-cycle refresh
+  spacing they give (*Fling-AMB specification*, Timing, Initialization and
+  Host contract).
+- The five faults of release 1.2.1, each with a bench run or check that
+  fails on 1.2.1's RTL and passes on 1.3's (runs/final_13.rst).
 - The `reset` crossing of mode `func` waives only what its reason covers:
   `rst_n`, the BIST select and the retrain holds into the domains they stop.
   The return-path hold is a `synchroniser` crossing into the return reset
   synchronizer's first stage, and sign-off finds that structure.
 - Setup of every register path in every mode at every corner, hold in every
-  mode at every corner, port skew, recovery, removal and pulse width.
+  mode at every corner, port skew, recovery, removal, pulse width and the
+  clock slew at every register clock pin (142.65 ps at worst against 150).
+- The core clock's insertion within 3.5 ns at every sink (`make insertion`,
+  1.835 to 3.428 ns).
 - The read data with the SDRAM's own edge (`make check-read-path`) stands in
   for the `dram_dq` read-setup `tool:` rows: only those eight inputs fail,
   under the tool's one-driver model of a bidirectional port.
@@ -105,47 +121,51 @@ Release 1.3, run `release_17` at a9fb018:
 - The `dram_dq` pad pins carry 10.36 to 10.39 pF against the 10 pF to which
   the kit's bidirectional pads are characterized (review finding P4), and
   load the board's driver model with the same.
-- The read-data setup under the tool's port model (`tool:` rows).
-- The power ratios: idle 38.9% and quarter load 58.0% (3.576, 5.333 and 9.193 mW, run `release_17`; 37.9% and 57.2% in release 1.2.1) of full load against 20% and 45%. Four
-  attempts are behind these figures (runs/power_tree_trial.rst,
-  runs/power_refresh_gate_trial.rst, runs/power_recovery_trial.rst); the
-  receive units, which keep their rate, set the floor (*Fling-AMB
-  specification*, Power).
+- The read-data setup under the tool's port model at the slow corner
+  (`tool:` rows).
+- The power ratios: idle 36.7% and quarter load 56.5% of full load (3.517,
+  5.414 and 9.576 mW, run `release_19`; 38.9% and 58.0% in release 1.3)
+  against 20% and 45%. Four attempts are behind these figures
+  (runs/power_tree_trial.rst, runs/power_refresh_gate_trial.rst,
+  runs/power_recovery_trial.rst); the receive units, which keep their rate,
+  set the floor (*Fling-AMB specification*, Power).
 - With CL 3 and a return-clock delay over one SDRAM cycle, the read latency
   must be 12, not 11 (*Sizes and margins*, Read latency).
 - The round-trip mark sits about 3.5 ns below the return delay at which the
   testbench's reads fail without the extra cycle; on silicon pad and clock
   tree delays shift the two differently, which is not analysed.
-- Weaknesses of the new bench checks (runs/final_13.rst): the `dram_dq`
-  contention check misses a chip byte that adds no bit to the SDRAM's;
-  `return_reset_load` catches 1.2.1's fault only at return delays of 10.1 to
-  10.85 ns; a core reset within 0.85 ns of a port A write edge would trip the
-  macro model's timing check on a correct design.
+- Weaknesses of the bench checks (runs/final_13.rst, runs/final_14.rst): the
+  `dram_dq` contention check misses a chip byte that adds no bit to the
+  SDRAM's; `return_reset_load` catches 1.2.1's fault only at return delays of
+  10.1 to 10.85 ns; a core reset within 0.85 ns of a port A write edge would
+  trip the macro model's timing check on a correct design; `burst_refresh`
+  sends one split of the banks and one order, and overflows on 1.3 at 2 of
+  its 7 refresh places; the reference model's early data for a passing read
+  does not check that the chip passed; and (g) no longer waits for a refresh,
+  so no run takes the second entry during a refresh with the queue full.
 - Mutant survivors: 5 (the northbound retrain hold loaded with 3, which no
-  input within the specification tells apart), 15 (above) and, in the
-  control draw, 93 (the queue's data mark at its second entry), because no
-  run of release 1.3's bench held a write at the second entry while 256
-  channel writes passed it. Main after the release (c4bae1a) queues two
-  writes in `init_writes`, which then fails on that mutant: sign-off's
-  mutants on main's sources (`signoff run --only mutants`) catch it with
-  `init_writes`, 28 of 30 and 20 of 20 (18 of 20 by the design's own bench
-  alone, as a release counts).
+  input within the specification tells apart) and 15 (the return clock
+  gate's enable held at 1, which `make check-idle-clocks` catches, above);
+  the control draw's 20 are all caught, mutant 93 by `init_writes`.
 - A saturated counter with an event in a write's cycle is not tested: only
   the busy-slot counter's events can be put in a write's cycle, and
   saturating it takes 65,535 busy slots.
 - Runs of one flow are not always equal stage by stage: `release_17` and
-  its trial (equal inputs, `THREADS=8`, other CPUs) part at the receive ECO
-  stage, for a cause not traced, with the same open rows and figures a few
-  tens of picoseconds apart (runs/final_13.rst, runs/determinism.rst).
-- Disagreements between the documents and the design found while the
-  documents were corrected, not yet mended: the scheduler's Murphi model
-  (*Protocol models*) puts rank 1's refresh exactly half an interval after
-  rank 0's, so it never sees the 248-cycle spacing of the RTL; the refresh
-  spacing falls to 240 cycles at an interval of 62 and below, which no
-  document states; *Timing* calls every timing parameter programmable while
-  tMRD is fixed; and *Initialization* puts both `sdram_ready` and the fall of
-  `dram_dqm` tMRD after MODE REGISTER SET, while `sdram_ready` rises one SDRAM
-  cycle after it and `dram_dqm` falls about two cycles after it.
+  its trial part at the receive ECO stage, for a cause not traced
+  (runs/final_13.rst, runs/determinism.rst). `release_19` and its trial on
+  `release_18`'s routed database report equal edits and timing in the fix,
+  receive, read and clock stages' logs, while their databases' checksums
+  differ.
+- The run of record is not one clean `make signoff` of one commit: it ran
+  at f2fdd9b to the read stage and at 1869a8a from the clock stage (Status).
+- The scheduler's Murphi model (*Protocol models*) puts rank 1's refresh
+  exactly half an interval after rank 0's, so it never sees the 248-cycle
+  spacing of the RTL.
+- The margins of release 1.4.1 are small: setup +0.007 ns at a
+  `u_cmd_queue` clock gate's enable (the useful skew of the mend stages
+  leaves clock gates out), a clock slew of 142.65 ps against 150 and an
+  insertion of 3.428 ns against 3.5, so another run of the same flow may
+  miss one of them by a few picoseconds.
 - `make signoff` ends with status 2 while a project check misses: the power
   budget.
 - `signoff/pending` lists every open sign-off item with its figure and
@@ -161,8 +181,9 @@ Release 1.3, run `release_17` at a9fb018:
 | 1.1.1 | 4b3ab76 | `release_11` | SIGNOFF OPEN | the RTL and constraints of 1.1 with the last hold stage (`flow/eco_mend.tcl`), which times every mode at each corner alone after the last edit: hold +0.031 ns at worst (shift, slow corner); the same open items as 1.1 |
 | 1.2 | 1caa1eb | `release_14` (base), `eco1_7` (ECO) | SIGNOFF OPEN (base), SIGNOFF OPEN (ECO) | the error counters' ECO on the layout of 1.1.1: a write with bit 16 set subtracts, an event in a write's cycle counts, version 0x02; 2,034 patch and 312 repair cells, none of the start cells moved; open: six counter registers miss setup by up to 0.030 ns at the slow corner, with the open items of 1.1.1 |
 | 1.2.1 | 911c1b4 | `release_16` (base), `eco1_9` (ECO) | SIGNOFF OPEN (base), SIGNOFF OPEN (ECO) | the ECO of 1.2 with 0.9 ns of repair margin before its route and `improve_placement` after each legalization: the counters meet setup by +0.217 ns, every register path is met, 2,034 patch and 322 repair cells, none of the start cells moved; open: only the open items of 1.1.1 (the `dram_dq` `tool:` rows, the pad load and the power ratios) |
-| 1.4 | d1ef345 | `release_18` (resumed after the ECO fix stage stopped) | SIGNOFF FAIL | a read in second place passes a head write that waits for its data; version 0x04; not a clean run; open: three config register setup paths, a clock slew, with the open items of 1.3 |
 | 1.3 | a9fb018 | `release_17` | SIGNOFF OPEN | a new run of the frozen RTL with the counters of 1.2 and five mends: writes queued before calibration kept with their data, a return-path reset asserted on `dram_rclk`, one more idle bus cycle after a long calibration round trip (return delays up to 26 ns), `t_rp` 0 taken as 1 in the bank times, a 101.8 us power-up wait; version 0x03; the documents' corrections; open: only the open items of 1.2.1 |
+| 1.4 | d1ef345 | `release_18` (resumed after the ECO fix stage stopped) | SIGNOFF FAIL | a read in second place passes a head write that waits for its data; version 0x04; not a clean run; failed: the clock slew at three `u_cmd_queue` flops (158.68 ps), three `u_config_regs` setup paths (-0.063 ns), the insertion check (3.649 ns), with the open items of 1.3 |
+| 1.4.1 | 1869a8a | `release_19` (f2fdd9b to the read stage, 1869a8a from the clock stage) | SIGNOFF OPEN | the design of 1.4 with the ECO stages changed: far clock loads and late registers in the fix stage, a clock stage for insertion and the typical-corner clock slew, setup mended by useful skew in the mend stages; worst register path +0.007 ns, clock slew 142.65 ps, insertion 3.428 ns; open: only the open items of 1.3 but the typical-corner `dram_dq` rows, which pass |
 
 Git tags are not carried with the repository, so this table is the record
 of each release. A release is the layout and hand-off of its run of record:
@@ -170,8 +191,9 @@ the GDS with seal ring and fill, the views of `make views`, the pin list
 (doc/pins.rst) and the integration notes (doc/integration.rst). No release
 is signed off. `signoff run --release` was not run, because nothing may be
 open for it, and every miss of a release stands with its figure and cause
-in `signoff/pending` at its commit. Those of 1.3 are listed under *Open*
-above. Release 1.3 fails no item that release 1.2.1 passed. Releases 1.2
+in `signoff/pending` at its commit (for 1.4.1, at the commit of its records,
+which follows 1869a8a and changes no script). Those of 1.4.1 are listed
+under *Open* above. Release 1.4.1 fails no item that release 1.3 passed. Releases 1.2
 and 1.2.1 are layout ECOs on release 1.1.1's layout, made by the scripts
 that run at 911c1b4.
 
