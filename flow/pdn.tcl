@@ -16,10 +16,15 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core ring, VSS inside VDD
+# Build the core ring, VSS inside VDD. The two rings are 10 um wide and run side by
+# side along the whole core, so their gap keeps TopMetal2's 5 um beside a line wider
+# than 5 um over a run of more than 50 um (TM2.bR).
+set ring_offset 8.0
+set ring_width 10.0
+set ring_spacing 5.0
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
-    -core_offsets 8.0
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width \
+    -spacings $ring_spacing -core_offsets $ring_offset
 
 # Add cell rails and the top-metal mesh
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
@@ -75,14 +80,19 @@ foreach inst [$block getInsts] {
     set width [microns 18.0]
     set starts [list [microns 7.5] [expr {($span - $width) / 2}] [expr {$span - [microns 7.5] - $width}]]
 
+    # Distances from the core's edge: the inner (VSS) ring's inner edge, the outer
+    # (VDD) ring's inner edge, and the ring-layer strap's end 5 um outside the outer ring
+    set inner_edge $ring_offset
+    set outer_edge [expr {$ring_offset + $ring_width + $ring_spacing}]
+    set strap_end [expr {$outer_edge + $ring_width + 5.0}]
     set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
     foreach layer {TopMetal1 TopMetal2} {
         if {$net eq "VDD"} {
             set into_pad [expr {$layer eq "TopMetal2" ? 38.5 : -2.0}]
-            set to_core [expr {$layer eq $ring_layer ? 37.0 : 22.0}]
+            set to_core [expr {$layer eq $ring_layer ? $strap_end : $outer_edge}]
         } else {
             set into_pad [expr {$layer eq "TopMetal1" ? 20.0 : -2.0}]
-            set to_core [expr {$layer eq $ring_layer ? 37.0 : 8.0}]
+            set to_core [expr {$layer eq $ring_layer ? $strap_end : $inner_edge}]
         }
         set into_pad [microns $into_pad]
         set to_core [microns $to_core]
