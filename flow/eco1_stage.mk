@@ -8,7 +8,7 @@ ECO1_PATCH := $(ECO1_DIR)/patch.json
 ECO1_MODES := func bist shift
 ECO1_CORNERS := slow fast typ
 ECO1_COMMON := flow/eco1_procs.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES)
-ECO1_ECO_SCRIPTS := $(ECO1_COMMON) flow/eco_setup.tcl flow/eco_route.tcl flow/extract.tcl
+ECO1_ECO_SCRIPTS := $(ECO1_COMMON) flow/eco_setup.tcl flow/eco_route.tcl flow/macro_diodes.tcl flow/extract.tcl
 
 .PHONY: eco1-stage eco1-timing
 
@@ -36,7 +36,7 @@ $(ECO1_FLOW)/%_max.spef: flow/extract.tcl flow/setup.tcl $(ECO1_FLOW)/%.odb
 # Apply the patch, place the new cells and route the touched nets, in one
 # session, since the incremental global route must open before the edits
 $(ECO1_FLOW)/eco1_1_apply.odb $(ECO1_FLOW)/eco1_2_place.odb $(ECO1_FLOW)/eco1_2_repair.odb $(ECO1_FLOW)/eco1_3_route.odb &: \
-		flow/eco1_apply.tcl $(ECO1_COMMON) flow/eco_route.tcl $(ECO1_PATCH) $(ECO1_FLOW)/eco1_0_base.odb
+		flow/eco1_apply.tcl $(ECO1_COMMON) flow/eco_route.tcl flow/macro_diodes.tcl $(ECO1_PATCH) $(ECO1_FLOW)/eco1_0_base.odb
 	$(call eco1_step,ECO_FROM=eco1_0_base,flow/eco1_apply.tcl,eco1_apply)
 
 # Setup, slew, capacitance and port skew where the new wires moved them.
@@ -70,7 +70,7 @@ $(ECO1_FLOW)/reports/eco1_final.png: flow/eco1_image.py $(ECO1_FLOW)/6_final.gds
 # its route and after the last hold stage
 ECO1_TIMED := eco1_0_base eco1_3_route 5_eco_mend
 define eco1_timing_rule
-$(ECO1_REPORTS)/timing_$(1)_$(2)_$(3).txt: flow/eco1_timing.tcl $(ECO1_COMMON) flow/eco_route.tcl $(ECO1_FLOW)/$(1)_max.spef
+$(ECO1_REPORTS)/timing_$(1)_$(2)_$(3).txt: flow/eco1_timing.tcl $(ECO1_COMMON) flow/eco_route.tcl flow/macro_diodes.tcl $(ECO1_FLOW)/$(1)_max.spef
 	$$(call eco1_step,ECO_FROM=$(1) ECO_MODE=$(2) ECO_CORNERS=$(3),flow/eco1_timing.tcl,timing_$(1)_$(2)_$(3))
 endef
 $(foreach db,$(ECO1_TIMED),$(foreach mode,$(ECO1_MODES),$(foreach corner,$(ECO1_CORNERS),$(eval $(call eco1_timing_rule,$(db),$(mode),$(corner))))))

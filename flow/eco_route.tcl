@@ -1,4 +1,5 @@
 # Procedures of the ECO stages
+source flow/macro_diodes.tcl
 
 # Return a dict of every cell's name and master
 proc eco_snapshot {} {
@@ -550,13 +551,15 @@ proc eco_mend_setup {limit prefix} {
     return $count
 }
 
-# Legalize the cells that are new or resized since the snapshot, route their
-# nets again, repair the antennas that the new wires make, fill the rows and
+# Legalize the cells that are new or resized since the snapshot and the
+# diodes that macro pins on new nets need, route their nets again, repair the antennas that the new wires make, fill the rows and
 # return the number of detailed-route violations. global_route
 # -start_incremental must have run before the edits.
 proc eco_route_changed {before name} {
     global flow_dir
     set block [ord::get_db_block]
+    # A new cell at a macro's pin puts the pin on a new net: give it a diode
+    macro_diodes eco_${name}_diode
     set changed {}
     foreach inst [$block getInsts] {
         set inst_name [$inst getName]

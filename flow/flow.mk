@@ -89,7 +89,7 @@ $(FLOW_DIR)/4_cts.odb: flow/cts.tcl flow/cts_test.tcl flow/setup.tcl flow/checks
 	HOLD_MODE=bist HOLD_CORNERS=fast HOLD_FROM=4_5_cts_half HOLD_TO=4_cts $(PIN) $(OPENROAD) flow/cts_test.tcl \
 	    > $(FLOW_DIR)/cts_bist_fast.log 2>&1 || (tail -20 $(FLOW_DIR)/cts_bist_fast.log; exit 1)
 
-$(FLOW_DIR)/5_route.odb: flow/route.tcl flow/droute.tcl flow/eco_route.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_route.odb: flow/route.tcl flow/droute.tcl flow/eco_route.tcl flow/macro_diodes.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_DIR)/4_cts.odb
 	$(PIN) $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 
 # Detailed routing from the saved global route, after its timing gate has stopped a run
@@ -101,7 +101,7 @@ route-resume: flow/route_resume.tcl flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb
 # (flow/extract.tcl writes NAME.spef at nominal RC and NAME_max.spef and
 # NAME_min.spef for the slow and fast corners); each ECO stage then routes,
 # extracts and saves its own result with its SPEF files.
-ECO_SCRIPTS := flow/eco_setup.tcl flow/eco_route.tcl flow/extract.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES)
+ECO_SCRIPTS := flow/eco_setup.tcl flow/eco_route.tcl flow/macro_diodes.tcl flow/extract.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES)
 
 # Run one OpenROAD step: $(1) the environment, $(2) the script, $(3) the log name
 define eco_step

@@ -52,6 +52,14 @@ proc judged_setup {} {
     return 0.0
 }
 
+# Put a diode beside each macro input and each gate that a macro output drives
+# (flow/macro_diodes.tcl), and legalize them among the placed cells
+source flow/macro_diodes.tcl
+macro_diodes macro_diode
+detailed_placement
+global_connect
+check_placement -verbose
+
 # Route globally. The router stops with an error on any overflow that it cannot resolve.
 utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose

@@ -35,3 +35,27 @@ check-read-path:
 		READ_PATH_CORNER=$$corner $(CHECKS_OPENROAD) flow/checks/read_path.tcl 2>&1 | grep -v "^\[INFO" \
 			| tee $(READ_PATH_DIR)/read_path_$$corner.log || status=1; \
 	done; exit $$status
+
+# Layout rules of the kit that the sign-off command's deck does not show: the
+# antenna rule with a diode or driver counted only from the metal that joins
+# it (flow/checks/antenna_strict.sh), and TopMetal2's space beside a wide line
+# (flow/checks/tm2_space.drc). The first takes over half an hour on the chip.
+LAYOUT_GDS ?= build/flow/6_final.gds
+ANTENNA_ALLOWANCE ?= 220
+
+.PHONY: layout-rules check-antenna check-tm2-space test-layout-rules
+
+layout-rules: check-tm2-space check-antenna
+
+check-antenna:
+	@mkdir -p $(CHECKS_DIR)
+	flow/checks/antenna_strict.sh $(LAYOUT_GDS) amb_chip $(CHECKS_DIR)/antenna_strict $(ANTENNA_ALLOWANCE)
+
+check-tm2-space:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; klayout -b -r flow/checks/tm2_space.drc -rd input=$(LAYOUT_GDS) -rd topcell=amb_chip \
+	    -rd report=$(abspath $(CHECKS_DIR))/tm2_space.txt 2>&1 | tee $(CHECKS_DIR)/tm2_space.log
+
+# Each of these checks on a layout that must fail it and on one that must pass it
+test-layout-rules:
+	tests/antenna/run.sh
