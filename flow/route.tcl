@@ -107,6 +107,9 @@ unset_path_exceptions -hold -to $forwarded_outputs
 unset_path_exceptions -hold -from [get_ports dram_dq*]
 unset_path_exceptions -hold -to [get_clocks half_clk]
 unset_path_exceptions -hold -from [get_clocks half_clk]
+# The repair's buffers put some macro pins on new nets (90 in a trial): give
+# those their diodes too
+macro_diodes macro_diode_repair
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt -verbose
