@@ -1,0 +1,87 @@
+Release 1.4.2: antenna diodes at the macros, and the core rings' spacing
+=======================================================================
+
+Two faults of the GDS of release 1.4.1 (1869a8a) that sign-off does not
+show, with the same RTL and constraints.
+
+Faults
+------
+
+Antennas at the macros. Measured on the GDS with the metal and the gates
+inside the SRAM macros, two nets into ``u_rdata_buf`` macros had a ratio of
+metal area to gate area over the kit's limit of 200, a diode or driver
+counted only from the metal that joins it: ``g_pair[0].u_high`` ``A_ADDR[7]``
+(236 on Metal3) and ``g_pair[0].u_low`` ``B_BIST_ADDR[0]`` (230 on Metal2).
+``check_antennas`` sees a macro only through its abstract, so it passed
+both, and the kit's antenna deck passes most such nets, since it counts a
+net's diode or driver at every layer once the net has one. An SRAM's own
+wire takes up to 41% of the limit (``A_ADDR[7]``: 82.4 of 200, from the
+macro's abstract), and the router's way to the pin adds the rest.
+
+TopMetal2 beside the core rings. The two core rings, 10 um wide, ran 4 um
+apart on TopMetal2 along the whole core (1648 um), where the kit's rule
+TM2.bR asks 5 um beside a line wider than 5 um over a run of more than
+50 um: two markers, at (1624.80, 970.36) and (1624.80, 2276.66). The kit's
+deck checks TM2.bR with a two-layer separation between TopMetal2 and its
+wide part, which finds no pair of two wide lines: the deck's topmetal2 table
+passed a layout of the old power grid (``run_drc.py --table=topmetal2``,
+with TM2.bR run).
+
+Mends
+-----
+
+- ``flow/pdn.tcl``: the rings stand 5 um apart (``ring_spacing``), and the
+  pad straps, which stop 5 um short of the outer ring on its own layer, follow
+  the outer ring 1 um outwards.
+- ``flow/macro_diodes.tcl``: each macro input, and each gate that a macro
+  output drives, gets an ``sg13g2_antennanp`` of its own beside it, in the
+  first row outside the macro's 40 um halo (2,464 inputs and 256 gates, 2,720
+  diodes). The route stage places them before global routing and again for
+  the pins that the global-route repair puts on new nets (89 in
+  ``release_20``, fanout buffers); every ECO route gives a diode to each pin
+  that an ECO cell puts on a new net. A pin claims the nearest diode on its
+  net within 300 um (a gate: 50 um), so pins that share a net keep one diode
+  each, and a second pass over a legalized database adds none.
+
+In a trial (the flow of 8c0ecd6 with six threads, stopped after the first
+ECO stage), the strict deck on a GDS of the routed database marked three
+nets, over the allowance at 262, 238 and 233: each was a macro pin whose net
+the route stage's repair had moved behind a fanout buffer, so that it had no
+diode; the route was Metal2 to Metal4 down the band to the driver. That led
+to the second placement in the route stage (291036b). The bare SRAM macro
+passes the strict deck (no gate marked).
+
+Checks
+------
+
+Two project checks run on the final GDS, beside sign-off in ``make
+signoff`` (``make layout-rules``):
+
+- ``make check-antenna`` (``flow/checks/antenna_strict.sh``): the kit's
+  antenna deck, changed at run time so that a diode or driver counts only
+  from the metal that joins it, and ``flow/checks/antenna_report.py``, which
+  takes each marked gate once, at the lowest layer that marks it, and fails
+  on a ratio over 220 (up to 220 stands) or any marker of another antenna
+  rule. It takes about 15 minutes on the routed chip.
+- ``make check-tm2-space`` (``flow/checks/tm2_space.drc``): every TopMetal2
+  space under 5.0 um with a run over 50.0 um beside a part wider than 5.0 um.
+
+``make test-layout-rules`` (``tests/antenna/run.sh``, in CI) runs both on
+test layouts: three inverters with about 120 um2 of metal on their inputs
+(on Metal1 without a diode, on Metal2 with a diode joined on Metal2, and on
+Metal2 with a diode joined only through Metal3), where the first and the
+last must fail with their gates named and the second alone must pass, and
+two 10 um TopMetal2 lines 4 um apart (must fail, one marker) and 5 um apart
+(must pass). The kit's deck, unchanged, passes the third inverter. The TM2
+check also fails on a GDS of the old power grid (two markers, at the places
+above) and passes on the new one.
+
+Layout run
+----------
+
+Run ``release_20``: ``make signoff THREADS=8 CPUS=7-14 SIGNOFF_ARGS=--record``
+on a clean clone of 291036b, started at the commit. Its route stage took
+1 h 48 min (two detailed routes with antenna repair between), against about
+an hour before the diodes, and the first two ECO stages 57 min; the ECO
+stages gave diodes to 84, then 49, 48 and 34 macro pins that their buffers
+had put on new nets. It had not finished when this record was written.

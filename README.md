@@ -32,6 +32,17 @@ slew and three setup paths and the insertion check on 24 flops; 1.4.1 is the
 same design with the timing ECO stages changed. CI passed on a clean clone of
 1869a8a with an empty HOME in 48 min.
 
+Two faults of release 1.4.1's GDS that sign-off does not show are mended in
+the flow since then (runs/final_15.rst): two nets into `u_rdata_buf`
+macros broke the kit's antenna rule (236 and 230 against 200, measured with
+the metal and gates inside the macros), and the core rings stood 4 um apart
+on TopMetal2 against TM2.bR's 5 um beside a wide line. Each macro input and
+each gate that a macro output drives now gets a diode beside it
+(`flow/macro_diodes.tcl`), the rings stand 5 um apart, and two project checks
+of the final GDS (`make layout-rules`) measure both rules. Their release run
+(`release_20`, `make signoff` on a clean clone of 291036b) had not finished
+at this commit: the figures below are still `release_19`'s.
+
 The design is the frozen RTL with the patches of `eco/`, which
 `make sources` applies to a copy in `build/src`: the error counters of
 release 1.2 (a write with bit 16 set subtracts, an event in a write's cycle
@@ -117,6 +128,13 @@ R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
 - Continuous integration (`.ci/run`) passes on a clean clone.
 
 ### Open
+
+- Release 1.4.1's GDS breaks the kit's antenna rule on two macro nets
+  (`u_rdata_buf/g_pair[0].u_high` `A_ADDR[7]`, 236 on Metal3, and
+  `g_pair[0].u_low` `B_BIST_ADDR[0]`, 230 on Metal2, against 200) and
+  `amb_chip:drc:rule/TM2.bR` at two places, the core rings 4 um apart at
+  (1624.80, 970.36) and (1624.80, 2276.66). The flow mends both since
+  291036b; no finished run of it stands yet.
 
 - The `dram_dq` pad pins carry 10.36 to 10.39 pF against the 10 pF to which
   the kit's bidirectional pads are characterized (review finding P4), and
@@ -209,6 +227,7 @@ that run at 911c1b4.
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, microarchitecture, interface and design review |
 | `eco/` | the changes since the frozen RTL as patches of the RTL (`eco/rtl.patch`) and of the bench and reference model (`eco/bench.patch`), which `make sources` applies to a copy in `build/src` that the flow, the bench and sign-off read |
+| `tests/` | the idle clock check (`tests/idle_clocks/`) and the test layouts of the layout-rule checks (`tests/antenna/`) |
 | `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`, written by `signoff run --record`) and a record of each run that decided something |
 
 ## Use
@@ -221,7 +240,7 @@ The Murphi models need the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants, the idle clock check, every bench run at queue depths 8 and 24, the flow through placement with its floorplan check, and the early sign-off |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants, the idle clock check, the layout-rule checks on their test layouts, every bench run at queue depths 8 and 24, the flow through placement with its floorplan check, and the early sign-off |
 | `make sources` | the frozen RTL, bench and model with every patch of `eco/` applied, in `build/src` |
 | `make bench` | builds the patched testbench in Verilator and runs every run, the twelve of sign-off's bench and the six extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`, `burst_refresh`) |
 | `make bench-depths` | every bench run at `QUEUE_DEPTH` 8 and 24, and the full-load `read_return_cycles` equal at both |
@@ -229,6 +248,8 @@ The Murphi models need the Debian package rumur.
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `final` | the flow, one database per stage under `build/flow/` (`FLOW_DIR` moves it); `eco` runs the timing ECOs on the routed database at sign-off's corners and RC |
 | `make signoff` | the whole design to GDS, `signoff run` on every group, and the project's checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make insertion`, `scan-flush`, `scan-ir`, `power-budget`, `project-checks` | the project's own checks: clock insertion, scan flush, IR drop in scan shift, power by unit, utilization, pass-through with pad delays, four-state run, and the read path with the SDRAM's own edge (`check-read-path`) |
+| `make layout-rules` (`check-antenna`, `check-tm2-space`) | two of the kit's layout rules that sign-off's deck does not show, on the final GDS (`LAYOUT_GDS` names another): the antenna rule with a diode or driver counted only from the metal that joins it (the kit's antenna deck, changed at run time; a ratio up to 220 stands, against the rule's 200; about 15 minutes or more), and TopMetal2's space beside a line wider than 5 um (TM2.bR); `make signoff` runs them beside sign-off |
+| `make test-layout-rules` | both layout-rule checks on test layouts that must fail and on ones that must pass (`tests/antenna/run.sh`, part of CI) |
 | `make power-breakdown`, `workload-ir` | core power by clock branch, and the static IR drop of each workload at 1.25 times its power |
 | `make check-idle-clocks`, `check-idle-clocks-mutant` | the edges of the gated clocks that must stop at idle, counted over the `idle` run's idle window, with a FAIL for one that runs there (`runs/idle_clocks.rst`), and the same check required to fail on a copy of `dram_io` with the return clock gate held open; each builds its own bench (5 to 12 minutes), and the first is part of CI |
 | `make views`, `pin-list` | the hand-off views under `build/views/` with their check against the database, and the pin list `doc/pins.rst` |
@@ -246,4 +267,6 @@ takes 10 to 12 minutes. The flow's result can differ with the thread count,
 so give `THREADS` with every run that is compared with another. Note that
 `make signoff` calls `make views` and the power targets again, which
 rebuild the flow's stages when a flow script or a patch is newer than their
-databases: change no flow script or patch while it runs.
+databases: change no flow script or patch while it runs. OpenROAD reads
+its script as it goes, so a script changed under a running stage stops it
+with a garbled command.
