@@ -43,13 +43,17 @@ Mends
   net within 300 um (a gate: 50 um), so pins that share a net keep one diode
   each, and a second pass over a legalized database adds none.
 
-In a trial (the flow of 8c0ecd6 with six threads, stopped after the first
-ECO stage), the strict deck on a GDS of the routed database marked three
-nets, over the allowance at 262, 238 and 233: each was a macro pin whose net
-the route stage's repair had moved behind a fanout buffer, so that it had no
-diode; the route was Metal2 to Metal4 down the band to the driver. That led
-to the second placement in the route stage (291036b). The bare SRAM macro
-passes the strict deck (no gate marked).
+In a trial (``trial_20``: the flow of 8c0ecd6 with six threads on cores 0
+to 5, stopped in the second ECO stage), the strict deck on a GDS of the
+routed database marked three nets over the allowance, at 262, 238 and 233.
+The one traced to its pin, ``u_wdata_buf/g_pair[0].u_low`` ``A_ADDR[1]``
+(233), was a macro pin that the route stage's repair had put behind a
+fanout buffer, on a net without a diode: Metal2 inside the macro, then
+175 um of Metal4 and Metal5 to the buffer. Among the pins beside the other
+two gates (``u_rdata_buf/g_pair[1].u_low``) are ``B_ADDR[2]`` and
+``B_ADDR[3]``, whose nets had no diode either, and ``B_CLK``; those two were
+not traced. That led to the second placement in the route stage (291036b).
+The bare SRAM macro passes the strict deck (no gate marked).
 
 Checks
 ------
@@ -80,8 +84,35 @@ Layout run
 ----------
 
 Run ``release_20``: ``make signoff THREADS=8 CPUS=7-14 SIGNOFF_ARGS=--record``
-on a clean clone of 291036b, started at the commit. Its route stage took
+on a clean clone of 291036b, started at 19:47. Its route stage took
 1 h 48 min (two detailed routes with antenna repair between), against about
-an hour before the diodes, and the first two ECO stages 57 min; the ECO
+an hour before the diodes; global route had no overflow, and setup at
+global route read -0.101 ns with ``dram_dq`` aside (gate -0.6 ns). The ECO
 stages gave diodes to 84, then 49, 48 and 34 macro pins that their buffers
-had put on new nets. It had not finished when this record was written.
+had put on new nets (ECO and the fix stage's three rounds), and none in the
+hold stages after; each ECO round's detailed route took 6 to 11 minutes.
+After 4 h 10 min the run was in the ECO hold stage of mode ``bist``, with
+eleven ECO stages and the final stage to go: it had not finished when this
+record was written, and sign-off and the project's checks of its final GDS
+were not run.
+
+Both layout rules were measured on the run's database after the hold stage
+of mode ``shift`` at the slow corner (``5_eco_shift_slow.odb``), written to
+DEF and streamed with ``flow/stream.py`` (no fill, no seal ring):
+
+- ``flow/checks/tm2_space.drc``: no marker.
+- ``flow/checks/antenna_strict.sh`` (12 min): PASS. One net reaches the
+  rule's 200 and stands within the allowance: ``u_wdata_buf/g_pair[1].u_low``
+  ``A_DIN[22]`` at 201.6 from Metal3 (its route leaves the pin on Metal2 and
+  runs 179 um of Metal3 along the macro's edge before it meets its diode or
+  driver). Release 1.4.1's two nets are not marked.
+
+Not run
+-------
+
+- The rest of ``release_20``: the ECO stages from the ``bist`` hold stage
+  on, the final stage, sign-off and the project's checks, with both layout
+  rules on the final GDS with fill and seal ring.
+- A check that every macro pin's diode joins it on the pin's own metal: the
+  router chooses how a diode joins its net, and a diode beside a pin protects
+  the pin's lower metal only where the route joins them there.

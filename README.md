@@ -41,7 +41,10 @@ each gate that a macro output drives now gets a diode beside it
 (`flow/macro_diodes.tcl`), the rings stand 5 um apart, and two project checks
 of the final GDS (`make layout-rules`) measure both rules. Their release run
 (`release_20`, `make signoff` on a clean clone of 291036b) had not finished
-at this commit: the figures below are still `release_19`'s.
+at this commit, after 4 h 10 min in the ECO hold stages: the figures below
+are still `release_19`'s. On that run's database after the `shift` hold stage
+at the slow corner, the strict antenna check passes (one macro pin at 201.6,
+within the allowance of 220) and TM2.bR has no marker.
 
 The design is the frozen RTL with the patches of `eco/`, which
 `make sources` applies to a copy in `build/src`: the error counters of
@@ -134,7 +137,17 @@ R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
   `g_pair[0].u_low` `B_BIST_ADDR[0]`, 230 on Metal2, against 200) and
   `amb_chip:drc:rule/TM2.bR` at two places, the core rings 4 um apart at
   (1624.80, 970.36) and (1624.80, 2276.66). The flow mends both since
-  291036b; no finished run of it stands yet.
+  291036b, but no run of it has reached the final GDS: on `release_20`'s
+  database after the `shift` hold stage at the slow corner (no fill, no seal
+  ring), `make check-antenna` passes with `u_wdata_buf/g_pair[1].u_low`
+  `A_DIN[22]` at 201.6 from Metal3 (over the rule's 200, within the
+  allowance of 220) and `make check-tm2-space` finds no marker
+  (runs/final_15.rst). Nothing checks that each macro pin's diode joins it on
+  the pin's own metal; the router decides that.
+- The diodes slow the flow: `release_20`'s route stage took 1 h 48 min, about
+  twice `release_19`'s, and its ECO rounds 6 to 11 minutes each, so one
+  `make signoff` now takes longer than the 3 h 35 min given under Use, and
+  no release of the mends was made.
 
 - The `dram_dq` pad pins carry 10.36 to 10.39 pF against the 10 pF to which
   the kit's bidirectional pads are characterized (review finding P4), and
