@@ -44,7 +44,8 @@ of the final GDS (`make layout-rules`) measure both rules. Their release run
 at this commit, after 4 h 10 min in the ECO hold stages: the figures below
 are still `release_19`'s. On that run's database after the `shift` hold stage
 at the slow corner, the strict antenna check passes (one macro pin at 201.6,
-within the allowance of 220) and TM2.bR has no marker.
+within the allowance of 220) and TM2.bR has no marker. CI passed on a clean
+clone of 13a6312 with an empty HOME in 79 min, on seven cores beside that run.
 
 The design is the frozen RTL with the patches of `eco/`, which
 `make sources` applies to a copy in `build/src`: the error counters of
@@ -95,7 +96,7 @@ Release 1.4.1, run `release_19`, the flow to the read stage at f2fdd9b and from 
 | quarter load power over full load | 45% | 56.5%: 5.414 mW (open) | same |
 | static IR drop at workload power | 1.6% | 0.113% (1.36 mV) | sign-off, R |
 | project checks | pass | insertion 1.835 to 3.428 ns against 3.5 ns; pass-through with pad delays 7.99 cycles southbound and 9.07 northbound; read path with the SDRAM's own edge setup +4.908 ns and hold +0.109 ns at the slow corner; four-state, scan flush (8 chains of 373 or 374 flops, 53,904 checks), utilization, views (13 of 13), scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass; the power budget misses | R |
-| DRC, LVS, antennas, supply grid | clean | 0 markers; pass; none; pass | R |
+| DRC, LVS, antennas, supply grid | clean | sign-off's: 0 markers; pass; none; pass. This GDS breaks the kit's antenna rule on two macro nets (236 and 230 against 200) and TM2.bR at the core rings, which sign-off does not show (Open) | R |
 
 R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
 
