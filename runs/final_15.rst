@@ -91,28 +91,34 @@ global route read -0.101 ns with ``dram_dq`` aside (gate -0.6 ns). The ECO
 stages gave diodes to 84, then 49, 48 and 34 macro pins that their buffers
 had put on new nets (ECO and the fix stage's three rounds), and none in the
 hold stages after; each ECO round's detailed route took 6 to 11 minutes.
-After 4 h 10 min the run was in the ECO hold stage of mode ``bist``, with
-eleven ECO stages and the final stage to go: it had not finished when this
+The hold stages, the read stage and the clock stage's slow-corner part
+went faster (the last hold database at 00:15, the read stage's at 00:31).
+After 4 h 50 min the run was in the clock stage's typical-corner part, with
+the six mend stages and the final stage to go: it had not finished when this
 record was written, and sign-off and the project's checks of its final GDS
 were not run.
 
-Both layout rules were measured on the run's database after the hold stage
-of mode ``shift`` at the slow corner (``5_eco_shift_slow.odb``), written to
-DEF and streamed with ``flow/stream.py`` (no fill, no seal ring):
+Both layout rules were measured on two of the run's databases, each written
+to DEF and streamed with ``flow/stream.py`` (no fill, no seal ring):
 
-- ``flow/checks/tm2_space.drc``: no marker.
-- ``flow/checks/antenna_strict.sh`` (12 min): PASS. One net reaches the
-  rule's 200 and stands within the allowance: ``u_wdata_buf/g_pair[1].u_low``
+- After the hold stage of mode ``shift`` at the slow corner
+  (``5_eco_shift_slow.odb``): ``flow/checks/tm2_space.drc`` no marker;
+  ``flow/checks/antenna_strict.sh`` (12 min) PASS, with one net at the rule's
+  200 that stands within the allowance: ``u_wdata_buf/g_pair[1].u_low``
   ``A_DIN[22]`` at 201.6 from Metal3 (its route leaves the pin on Metal2 and
   runs 179 um of Metal3 along the macro's edge before it meets its diode or
-  driver). Release 1.4.1's two nets are not marked.
+  driver).
+- After the last hold stage (``5_eco_hold.odb``): ``tm2_space.drc`` no
+  marker; ``antenna_strict.sh`` (12 min) PASS with no gate marked.
+
+Release 1.4.1's two nets are marked in neither.
 
 Not run
 -------
 
-- The rest of ``release_20``: the ECO stages from the ``bist`` hold stage
-  on, the final stage, sign-off and the project's checks, with both layout
-  rules on the final GDS with fill and seal ring.
+- The rest of ``release_20``: the clock stage's typical-corner part, the
+  six mend stages, the final stage, sign-off and the project's checks, with
+  both layout rules on the final GDS with fill and seal ring.
 - A check that every macro pin's diode joins it on the pin's own metal: the
   router chooses how a diode joins its net, and a diode beside a pin protects
   the pin's lower metal only where the route joins them there.

@@ -41,10 +41,11 @@ each gate that a macro output drives now gets a diode beside it
 (`flow/macro_diodes.tcl`), the rings stand 5 um apart, and two project checks
 of the final GDS (`make layout-rules`) measure both rules. Their release run
 (`release_20`, `make signoff` on a clean clone of 291036b) had not finished
-at this commit, after 4 h 10 min in the ECO hold stages: the figures below
-are still `release_19`'s. On that run's database after the `shift` hold stage
-at the slow corner, the strict antenna check passes (one macro pin at 201.6,
-within the allowance of 220) and TM2.bR has no marker. CI passed on a clean
+at this commit (after 4 h 50 min it was in the ECO clock stage, with the six
+mend stages and the final stage to go): the figures below are still
+`release_19`'s. On that run's database after its last hold stage, the strict
+antenna check marks no gate and TM2.bR has no marker; after the first hold
+stage one macro pin stood at 201.6, within the allowance of 220. CI passed on a clean
 clone of 13a6312 with an empty HOME in 79 min, on seven cores beside that run.
 
 The design is the frozen RTL with the patches of `eco/`, which
@@ -139,11 +140,13 @@ R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
   `amb_chip:drc:rule/TM2.bR` at two places, the core rings 4 um apart at
   (1624.80, 970.36) and (1624.80, 2276.66). The flow mends both since
   291036b, but no run of it has reached the final GDS: on `release_20`'s
-  database after the `shift` hold stage at the slow corner (no fill, no seal
-  ring), `make check-antenna` passes with `u_wdata_buf/g_pair[1].u_low`
-  `A_DIN[22]` at 201.6 from Metal3 (over the rule's 200, within the
-  allowance of 220) and `make check-tm2-space` finds no marker
-  (runs/final_15.rst). Nothing checks that each macro pin's diode joins it on
+  database after its last hold stage (no fill, no seal ring), `make
+  check-antenna` marks no gate and `make check-tm2-space` finds no marker;
+  after its first hold stage `u_wdata_buf/g_pair[1].u_low` `A_DIN[22]` stood
+  at 201.6 from Metal3, over the rule's 200 and within the allowance of 220
+  (runs/final_15.rst). The read, clock and mend stages, the final stage's
+  fill and seal ring, sign-off and the project's checks of the mended flow
+  were not run to the end. Nothing checks that each macro pin's diode joins it on
   the pin's own metal; the router decides that.
 - The diodes slow the flow: `release_20`'s route stage took 1 h 48 min, about
   twice `release_19`'s, and its ECO rounds 6 to 11 minutes each, so one
