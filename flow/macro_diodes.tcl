@@ -11,8 +11,9 @@
 # A route that moves does not move these diodes' protection to other nets.
 
 # How far from its pin, in um, a diode still counts as that pin's. The rows
-# start 40 um from a macro's edge, the legalizer moved diodes up to 33 um along
-# their row, and pins that share a net take the diodes nearest them in turn.
+# start 40 um from a macro's edge, the legalizer moved cells up to 62 um when it
+# placed the diodes after the clock tree, and pins that share a net take the
+# diodes nearest them in turn.
 set ::macro_diode_reach_macro 300.0
 set ::macro_diode_reach_gate 50.0
 
