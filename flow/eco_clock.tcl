@@ -16,9 +16,15 @@
 #     edge over slew_limit ns: a buf_2, buf_4 or buf_8 driving it becomes a
 #     buf_16, a buf_16 with loads more than 100 um away moves to the centre of
 #     its loads' bounding box (in the first round only, where the move is
-#     routed as a new cell), and any other driver but a pad gets a buf_16
-#     among the loads.
-# Each round routes and extracts the edits and judges again, up to two rounds.
+#     routed as a new cell), a buf_16 that still has loads more than 100 um
+#     away in a later round gets a second buf_16 on its input net at the
+#     centre of those loads, which it then drives, and any other driver but
+#     a pad gets a buf_16 among the loads.
+# The legalizer may put a moved buffer far from the centre of its loads: in
+# run release_20 a cmd_queue leaf's buf_16 stood 128 um from that centre and
+# 280 um from five of its flops, which saw 160.47 ps at the typical corner.
+# Each round routes and extracts the edits and judges again, up to three
+# rounds, so that the edits of the second round are judged too.
 # The hold and setup stages that follow time every mode at each corner after
 # these edits.
 set eco_mode func
@@ -50,6 +56,7 @@ proc eco_clock_slew {limit} {
     set upsized 0
     set moved 0
     set buffered 0
+    set cloned 0
     dict for {name net} $nets {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -81,8 +88,21 @@ proc eco_clock_slew {limit} {
             incr moved
             continue
         }
+        if {$master eq "sg13g2_buf_16" && $far} {
+            set far_loads {}
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] found x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * [$block getDefUnits]} {
+                    lappend far_loads $iterm
+                }
+            }
+            set clone [eco_clone_driver $inst $far_loads ecoclone_${::eco_round}_$cloned]
+            puts "ECO clock: $name after the move, [llength $far_loads] of its [llength $loads] loads more than 100 um away driven by [$clone getName], a second buf_16 on [[[$inst findITerm A] getNet] getName]"
+            incr cloned
+            continue
+        }
         if {$master eq "sg13g2_buf_16"} {
-            puts "ECO clock: $name left, a buf_16 ([expr {$far ? "moved in the first round" : "with its loads close by"}])"
+            puts "ECO clock: $name left, a buf_16 with its loads close by"
             continue
         }
         insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [eco_timer_pins $loads] \
@@ -91,8 +111,32 @@ proc eco_clock_slew {limit} {
         puts "ECO clock: $name driven by a buf_16 among its loads"
         incr buffered
     }
-    puts [format "ECO clock: worst register clock edge %.4f ns, %d nets over %.3f ns: %d upsized, %d moved, %d buffered" \
-        $worst [dict size $nets] $limit $upsized $moved $buffered]
+    puts [format "ECO clock: worst register clock edge %.4f ns, %d nets over %.3f ns: %d upsized, %d moved, %d buffered, %d split" \
+        $worst [dict size $nets] $limit $upsized $moved $buffered $cloned]
+}
+
+# Drive the iterms loads of inst's output by a new cell of inst's master, named
+# name, on inst's input net, at the centre of the loads. The new cell and its
+# nets are routed as a new cell's; inst's output net is routed again
+# (::eco_extra_nets). Return the new cell.
+proc eco_clone_driver {inst loads name} {
+    set block [ord::get_db_block]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType [$output getSigType]
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [pin_centre $loads] x y
+    $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $clone setPlacementStatus PLACED
+    lappend ::eco_extra_nets [$output getName]
+    return $clone
 }
 
 proc eco_clock_stage {} {
@@ -103,4 +147,4 @@ proc eco_clock_stage {} {
     }
 }
 eco_clock_stage
-eco_close $before $eco_name $::env(ECO_TO) 2 eco_clock_stage
+eco_close $before $eco_name $::env(ECO_TO) 3 eco_clock_stage
