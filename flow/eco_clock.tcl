@@ -116,7 +116,9 @@ proc eco_clock_slew {limit} {
 }
 
 # Drive the iterms loads of inst's output by a new cell of inst's master, named
-# name, on inst's input net, at the centre of the loads. The new cell and its
+# name, on inst's input net, at the centre of the loads. Its output net is
+# name_net: a net and a cell of one name share one entry of the SPEF name map,
+# and sign-off then finds no parasitics on the net. The new cell and its
 # nets are routed as a new cell's; inst's output net is routed again
 # (::eco_extra_nets). Return the new cell.
 proc eco_clone_driver {inst loads name} {
@@ -124,7 +126,7 @@ proc eco_clone_driver {inst loads name} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     set clone [odb::dbInst_create $block [$inst getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType [$output getSigType]
     [$clone findITerm A] connect $input
     [$clone findITerm X] connect $net
