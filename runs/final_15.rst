@@ -43,6 +43,17 @@ Mends
   net within 300 um (a gate: 50 um), so pins that share a net keep one diode
   each, and a second pass over a legalized database adds none.
 
+- ``flow/eco_clock.tcl`` and ``flow/eco_mend.tcl`` (999d9c6, dcb23da): two
+  sign-off items that the diodes' new placement moved, below under Layout
+  runs. The clock stage gives a leaf buf_16 whose loads are still more than
+  100 um away after its move a second buf_16 on the same input net at the
+  centre of those loads, and judges a third round; the mend stages put a
+  buf_4 or dlygate4sd1_1 in front of the clock pin of a clock gate whose
+  enable misses the setup margin, where the paths from the registers and
+  macros behind it keep the margin, its enable keeps hold, each of their
+  data pins keeps hold or has 1 ns of setup for a hold cell, and insertion
+  stays within 3.40 ns.
+
 In a trial (``trial_20``: the flow of 8c0ecd6 with six threads on cores 0
 to 5, stopped in the second ECO stage), the strict deck on a GDS of the
 routed database marked three nets over the allowance, at 262, 238 and 233.
@@ -80,45 +91,92 @@ two 10 um TopMetal2 lines 4 um apart (must fail, one marker) and 5 um apart
 check also fails on a GDS of the old power grid (two markers, at the places
 above) and passes on the new one.
 
-Layout run
-----------
+Layout runs
+-----------
 
 Run ``release_20``: ``make signoff THREADS=8 CPUS=7-14 SIGNOFF_ARGS=--record``
-on a clean clone of 291036b, started at 19:47. Its route stage took
-1 h 48 min (two detailed routes with antenna repair between), against about
-an hour before the diodes; global route had no overflow, and setup at
-global route read -0.101 ns with ``dram_dq`` aside (gate -0.6 ns). The ECO
-stages gave diodes to 84, then 49, 48 and 34 macro pins that their buffers
-had put on new nets (ECO and the fix stage's three rounds), and none in the
-hold stages after; each ECO round's detailed route took 6 to 11 minutes.
-The hold stages, the read stage and the clock stage's slow-corner part
-went faster (the last hold database at 00:15, the read stage's at 00:31).
-After 4 h 50 min the run was in the clock stage's typical-corner part, with
-the six mend stages and the final stage to go: it had not finished when this
-record was written, and sign-off and the project's checks of its final GDS
-were not run.
+on a clean clone of 291036b, started at 19:47 on 25 December. Its route
+stage took 1 h 48 min (two detailed routes with antenna repair between),
+against about an hour before the diodes; global route had no overflow, and
+setup at global route read -0.101 ns with ``dram_dq`` aside (gate -0.6 ns).
+The ECO stages gave diodes to 84, then 49, 48 and 34 macro pins that their
+buffers had put on new nets (ECO and the fix stage's three rounds), and
+none in the hold stages after; each ECO round's detailed route took 6 to 11
+minutes. The session stopped the run in the clock stage after 4 h 50 min.
+The same command on the same tree went on the next day from the clock
+stage; its slow-corner part wrote a database with the same checksum as
+before the stop. The clock, mend and final stages took 42 minutes.
 
-Both layout rules were measured on two of the run's databases, each written
-to DEF and streamed with ``flow/stream.py`` (no fill, no seal ring):
+Sign-off of that first final GDS: SIGNOFF FAIL on two items besides the
+open ones:
 
-- After the hold stage of mode ``shift`` at the slow corner
-  (``5_eco_shift_slow.odb``): ``flow/checks/tm2_space.drc`` no marker;
-  ``flow/checks/antenna_strict.sh`` (12 min) PASS, with one net at the rule's
-  200 that stands within the allowance: ``u_wdata_buf/g_pair[1].u_low``
-  ``A_DIN[22]`` at 201.6 from Metal3 (its route leaves the pin on Metal2 and
-  runs 179 um of Metal3 along the macro's edge before it meets its diode or
-  driver).
-- After the last hold stage (``5_eco_hold.odb``): ``tm2_space.drc`` no
-  marker; ``antenna_strict.sh`` (12 min) PASS with no gate marked.
+- ``clocks``: slew 160.47 ps at the typical corner (limit 150) at five
+  ``u_cmd_queue`` flops, in every mode. Their leaf buf_16 drove seven loads,
+  two near it and five 280 um away; the clock stage had moved it towards the
+  centre of its loads, but the legalizer placed it 128 um from that centre.
+- ``slack``: setup -0.136 ns at the slow corner in func and bist at the
+  enable of ``u_wdata_buf/g_pair[1].u_write_gate``, from ``u_deframer/_753_``
+  (clocked 2.69 ns after the pad) through the command queue's fanout tree
+  (13 buffers); the gate's clock arrives 1.46 ns after the pad. The mend
+  stages skewed only registers and left clock gates.
 
-Release 1.4.1's two nets are marked in neither.
+The ``dram_dq`` read inputs missed setup by up to 0.363 ns at the typical
+corner (six endpoints, 1.042 ns in all) under the tool's port model, as in
+release 1.3 (0.200 ns) and not in release 1.4.1 (+0.166 ns); the worst
+one's data passes four hold delay cells (dlygate4sd2_1, 1.25 ns at the
+typical corner) between its pad and its register. At the slow corner they
+missed by up to
+4.715 ns (3.880 in release 1.4.1). Every other group passed, drc, lvs,
+antenna and routing among them.
+
+Both layout rules on that final GDS, with fill and seal ring (``make
+layout-rules`` beside sign-off): ``check-tm2-space`` no marker, and
+``check-antenna`` PASS with no gate marked at the rule's 200 (no marker of
+any other antenna rule). The project checks of that pass were stopped
+before their end, since the mends below replaced its last stages.
+
+Trial ``trial_21``: the clock and mend stages of 999d9c6 on a copy of
+``release_20``'s read-stage database, eight threads on cores 7 to 14. The
+clock stage's typical-corner part split the two leaves over 0.135 ns in its
+second round; its third round read 130.1 ps at worst. The func slow-corner
+mend stage put a dlygate4sd1_1 and then a buf_4 in front of the write gate's
+clock pin (its two SRAMs' port A alone hang on it; enable hold 2.28 ns), and
+a buf_4 in front of ``u_config_regs/u_register_gate`` (215 flops behind it,
+their paths out at +0.325 ns before), and ended at +0.119 ns setup. The
+last stage's hold read +0.036 ns. Sign-off's parasitics, slack, clocks,
+electrical and corners groups on its final GDS: clocks 33 of 33 passed,
+setup failed only on the ``dram_dq`` rows, and parasitics failed on the two
+new clock nets, each named as its cell, which share one entry of the SPEF
+name map. dcb23da names them apart.
+
+Run ``release_20`` at dcb23da: the same tree, pulled to dcb23da, and the same
+command, which ran again from the clock stage. 999d9c6 and dcb23da change
+the clock and mend stages; c6533c5, on the way, changes a comment of
+``flow/macro_diodes.tcl`` alone, whose date was set back so that make kept
+the route and ECO stages of 291036b. A first make at 999d9c6 had begun the
+route stage again on that comment's date and was stopped within a minute;
+it wrote only the route stage's log over the first one.
+
+RESULTS_PLACEHOLDER
+
+Two runs of one flow
+--------------------
+
+A run of c6533c5 from a clean clone with eight threads (``repeat_21``, on
+cores 0 to 6, stopped in the ECO fix stage) and ``release_20`` give
+databases whose checksums differ from ``2_floorplan.odb`` on, while the
+DEF written from each is the same at ``2_floorplan``, ``3_place``,
+``5_route`` and ``5_eco``. The two commits differ there only in a comment.
+So a checksum of a stage's database can differ where its layout and
+netlist do not; ``flow/stage_checksums.py`` compares the databases' bytes
+and may name a stage at which two runs only seem to part.
 
 Not run
 -------
 
-- The rest of ``release_20``: the clock stage's typical-corner part, the
-  six mend stages, the final stage, sign-off and the project's checks, with
-  both layout rules on the final GDS with fill and seal ring.
 - A check that every macro pin's diode joins it on the pin's own metal: the
   router chooses how a diode joins its net, and a diode beside a pin protects
   the pin's lower metal only where the route joins them there.
+- A clean ``make signoff`` of one commit from synthesis to the end: the run
+  of record went to the read stage at 291036b and on from the clock stage
+  at dcb23da.

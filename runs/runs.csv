@@ -51,4 +51,6 @@ release_18,d1ef345,signoff of the run resumed after the ECO fix stage stopped (S
 trial_19,f2fdd9b/1869a8a,trial of the ECO stages on release_18's routed database (fix to read at 038702f and f2fdd9b; clock and mend at 1869a8a); sign-off slack clocks and electrical only (open only on the dram_dq rows; clock slew 142.65 ps; insertion check 3.428 ns),-3.880,-30.33,0.048,0,0,2033779,
 release_19,f2fdd9b/1869a8a,signoff (SIGNOFF OPEN: slack and electrical dram_dq tool and pad rows; worst register path +0.007 ns; clock slew 142.65 ps; release 1.4.1),-3.880,-30.33,0.048,0,0,2033779,22113
 trial_20,8c0ecd6,route of the antenna mend with six threads (the route stage stopped after writing its database on a script changed under it; ECO stopped in the fix stage); strict antenna on the routed database: 3 nets over 220 (262; 238; 233) on macro pins without a diode,-0.084,,,0,0,2033779,
-release_20,291036b,signoff of release 1.4.2's candidate not finished (in the clock ECO stage after 4 h 50 min); strict antenna PASS on 5_eco_shift_slow (one net at 201.6) and on 5_eco_hold (no gate marked); TM2.bR: 0 markers on both; global-route setup shown,-0.101,,,0,0,2033779,
+release_20,291036b,signoff of the first final GDS (SIGNOFF FAIL: clock slew 160.47 ps at five cmd_queue flops at the typical corner; setup -0.136 ns at a wdata_buf write gate enable at the slow corner; dram_dq typical-corner rows -0.363 ns and the open rows); strict antenna PASS (no gate marked) and TM2.bR 0 markers on that GDS,-4.715,-34.45,0.036,0,0,2033779,
+trial_21,999d9c6,clock and mend stages on release_20's read-stage database; sign-off parasitics slack clocks electrical corners on its final GDS (clocks pass; setup fails only on the dram_dq rows; parasitics fail on the two new clock nets named as their cells),-4.715,-34.31,0.032,0,0,2033779,
+repeat_21,c6533c5,clean clone with eight threads stopped in the ECO fix stage; DEF equal to release_20's at 2_floorplan 3_place 5_route and 5_eco while the databases' checksums differ,,,,,,2033779,
