@@ -157,7 +157,48 @@ the route and ECO stages of 291036b. A first make at 999d9c6 had begun the
 route stage again on that comment's date and was stopped within a minute;
 it wrote only the route stage's log over the first one.
 
-RESULTS_PLACEHOLDER
+The clock stage's typical-corner part split the same two leaves as
+``trial_21`` (five and three far loads) and read 130.1 ps at worst in its
+third round; the func slow-corner mend stage made the same edits as in the
+trial: a dlygate4sd1_1 and a buf_4 in front of the ``g_pair[1]`` write
+gate's clock pin, a buf_4 in front of the ``g_pair[0]`` write gate's (+0.020
+ns before), a buf_4 in front of ``u_config_regs/u_register_gate``'s, and
+buf_4s in front of four registers' clock pins. The other mend stages
+repaired hold alone. The clock, mend and final stages took an hour, beside
+CI on the other cores.
+
+Sign-off of ``release_20``::
+
+    SIGNOFF OPEN amb_chip (not signed off): 26 passed; open: slack,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    OPEN  slack   setup/func and bist/slow_1p08V_125C: -4.7151 ns,
+                  dram_dq[7] to u_core/u_dram_io/_2703_/D; 8 of 6994
+                  endpoints miss, by 34.31 ns in all
+                  setup/func and bist/typ_1p20V_25C: -0.36272 ns, the same
+                  path; 6 of 6994 endpoints miss, by 1.042 ns in all
+    OPEN  electrical  capacitance: the dram_dq pad pins, 10.36 to 10.39 pF
+    PASS  clocks  33 of 33 (clock slew 128.745 ps at worst)
+
+Every register path meets setup (worst +0.119 ns at the slow corner,
+``u_config_regs/_5265_`` to ``u_cmd_queue/_5133_``; the ``g_pair[1]`` write
+gate's enable +0.161 ns), hold is met in every mode at every corner (+0.032
+ns at worst), the parasitics, DRC, LVS, antenna and routing groups pass,
+and sign-off's static IR drop is 0.112% (1.339 mV). 25,280 placed cells,
+59.31% of the core. The figures equal those of ``trial_21``'s sign-off
+after its two new nets were renamed as dcb23da names them.
+
+Both layout rules on the final GDS with fill and seal ring (``make
+layout-rules`` beside sign-off)::
+
+    # TM2.bR: ... 3151 TopMetal2 shapes, 134 wide parts
+    markers 0
+    # gates marked at the rule's ratio of 200: 0; over the allowance of 220: 0;
+    # markers of other rules: 0
+    antenna_strict PASS
+
+The project's checks of ``make signoff`` (bench at both depths, insertion,
+scan flush, pass-through, read path, views, power, IR, the extra gate-level
+runs) were still running when this record was written.
 
 Two runs of one flow
 --------------------
@@ -180,3 +221,4 @@ Not run
 - A clean ``make signoff`` of one commit from synthesis to the end: the run
   of record went to the read stage at 291036b and on from the clock stage
   at dcb23da.
+- ``release_20``'s project checks, to their end, at this record.

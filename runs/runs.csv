@@ -54,3 +54,4 @@ trial_20,8c0ecd6,route of the antenna mend with six threads (the route stage sto
 release_20,291036b,signoff of the first final GDS (SIGNOFF FAIL: clock slew 160.47 ps at five cmd_queue flops at the typical corner; setup -0.136 ns at a wdata_buf write gate enable at the slow corner; dram_dq typical-corner rows -0.363 ns and the open rows); strict antenna PASS (no gate marked) and TM2.bR 0 markers on that GDS,-4.715,-34.45,0.036,0,0,2033779,
 trial_21,999d9c6,clock and mend stages on release_20's read-stage database; sign-off parasitics slack clocks electrical corners on its final GDS (clocks pass; setup fails only on the dram_dq rows; parasitics fail on the two new clock nets named as their cells),-4.715,-34.31,0.032,0,0,2033779,
 repeat_21,c6533c5,clean clone with eight threads stopped in the ECO fix stage; DEF equal to release_20's at 2_floorplan 3_place 5_route and 5_eco while the databases' checksums differ,,,,,,2033779,
+release_20,291036b/dcb23da,signoff (SIGNOFF OPEN: slack and electrical dram_dq tool and pad rows; worst register path +0.119 ns; clock slew 128.745 ps; strict antenna PASS with no gate marked and TM2.bR 0 markers on the final GDS; release 1.4.2),-4.715,-34.31,0.032,0,0,2033779,25280

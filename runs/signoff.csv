@@ -8,19 +8,19 @@ amb_chip,bench_quarter_end_ns,129293
 amb_chip,bench_quarter_start_ns,108355
 amb_chip,bench_read_return_cycles,24
 amb_chip,bench_sb_pass_cycles,6.94
-amb_chip,cell_area_um2,417214
+amb_chip,cell_area_um2,436077
 amb_chip,core_area_um2,2.03378e+06
 amb_chip,die_area_um2,1.05625e+07
-amb_chip,excepted_endpoints,1504
+amb_chip,excepted_endpoints,1496
 amb_chip,exceptions,22
-amb_chip,hold_slack_ns,0.047799
+amb_chip,hold_slack_ns,0.031652
 amb_chip,max_delays_ns,7.27
 amb_chip,period_ns,7.27
-amb_chip,power_mw,36.4977
-amb_chip,setup_slack_ns,-3.87987
+amb_chip,power_mw,36.4492
+amb_chip,setup_slack_ns,-4.71507
 amb_chip,synth_cells,15928
-amb_chip,timed_endpoints,25923
-amb_chip,wire_length_um,1.81857e+06
+amb_chip,timed_endpoints,25919
+amb_chip,wire_length_um,1.93128e+06
 amb_chip_eco1,bench_full_load_end_ns,138191
 amb_chip_eco1,bench_full_load_start_ns,113939
 amb_chip_eco1,bench_idle_end_ns,139762

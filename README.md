@@ -10,43 +10,48 @@ IHP SG13G2 with its pad ring (94 pads), eight two-port SRAM macros and a
 ![Routed design](doc/layout_final.png)
 
 The picture, drawn by flow/layout_image.py in the final stage, is the final
-layout of run `release_19`, the run of record of release 1.4.1
-(runs/final_14.rst): the die with its pad ring on the left, and the core
+layout of run `release_20`, the run of record of release 1.4.2
+(runs/final_15.rst): the die with its pad ring on the left, and the core
 enlarged on the right, with the SRAM macros and each cell coloured by its
 unit. Supply straps and wires are not drawn, and filler cells are pale grey.
 
 ## Status
 
-The design is not signed off. The hand-off is release 1.4.1, run
-`release_19`: `make signoff THREADS=8 CPUS=7-14 SIGNOFF_ARGS=--record` on a
-clean clone of f2fdd9b through the read ECO stage, continued on the same tree
-at 1869a8a from the new clock stage (runs/final_14.rst, Layout runs), with
-SIGNOFF OPEN on the rows that were open before (the `dram_dq` read-setup
-`tool:` rows and the `dram_dq` pad load, review finding P4), and the power
-ratios in the project's rows. The run is therefore not one clean `make
-signoff` of one commit: 1869a8a's changes to the scripts of the stages up
-to the read stage act there as f2fdd9b's did, and a clean run of 1869a8a was
-not made. Release 1.4
-(d1ef345, run `release_18`) had no clean run and failed sign-off on a clock
-slew and three setup paths and the insertion check on 24 flops; 1.4.1 is the
-same design with the timing ECO stages changed. CI passed on a clean clone of
-1869a8a with an empty HOME in 48 min.
+The design is not signed off. The hand-off is release 1.4.2, run
+`release_20`, with SIGNOFF OPEN on the rows that were open before (the
+`dram_dq` read-setup `tool:` rows, now at the typical corner too, and the
+`dram_dq` pad load, review finding P4), and the power ratios in the
+project's rows. Release 1.4.1 (1869a8a, run `release_19`) is the same RTL
+and constraints; its GDS breaks the kit's antenna rule and TM2.bR, which
+sign-off does not show.
 
-Two faults of release 1.4.1's GDS that sign-off does not show are mended in
-the flow since then (runs/final_15.rst): two nets into `u_rdata_buf`
+Release 1.4.2 (run `release_20`, runs/final_15.rst) mends two faults of
+release 1.4.1's GDS that sign-off does not show: two nets into `u_rdata_buf`
 macros broke the kit's antenna rule (236 and 230 against 200, measured with
 the metal and gates inside the macros), and the core rings stood 4 um apart
 on TopMetal2 against TM2.bR's 5 um beside a wide line. Each macro input and
 each gate that a macro output drives now gets a diode beside it
 (`flow/macro_diodes.tcl`), the rings stand 5 um apart, and two project checks
-of the final GDS (`make layout-rules`) measure both rules. Their release run
-(`release_20`, `make signoff` on a clean clone of 291036b) had not finished
-at this commit (after 4 h 50 min it was in the ECO clock stage, with the six
-mend stages and the final stage to go): the figures below are still
-`release_19`'s. On that run's database after its last hold stage, the strict
-antenna check marks no gate and TM2.bR has no marker; after the first hold
-stage one macro pin stood at 201.6, within the allowance of 220. CI passed on a clean
-clone of 13a6312 with an empty HOME in 79 min, on seven cores beside that run.
+of the final GDS (`make layout-rules`) measure both rules. On `release_20`'s
+final GDS, with fill and seal ring, the strict antenna check marks no gate
+at the rule's 200 and TM2.bR has no marker. The diodes' placement moved two
+sign-off items, which the ECO clock and mend stages now mend (999d9c6,
+dcb23da): a clock leaf's far flops get a second buf_16, and a clock gate's
+enable gets useful skew at the gate. `release_20` is `make signoff
+THREADS=8 CPUS=7-14 SIGNOFF_ARGS=--record` on a clean clone of 291036b up to
+the read ECO stage, continued on the same tree at dcb23da from the clock
+stage (c6533c5, between the two, changes only a comment of
+`flow/macro_diodes.tcl`, whose date was set back so that make kept the route
+and ECO stages), with its records commit f11199e (which changes no script)
+pulled before sign-off: SIGNOFF OPEN, 26 groups passed, slack and electrical open
+only on the rows of the pending list. Every register path meets setup (worst
++0.119 ns at the slow corner), hold is met everywhere (+0.032 ns at worst),
+and the clock slew is 128.75 ps at worst. The run is not one clean `make
+signoff` of one commit. Its project checks were still running at this
+commit, so the table below gives release 1.4.1's figures (run `release_19`)
+but for the sign-off rows that name `release_20`. CI passed on a clean
+clone of f11199e with an empty HOME in 81 min, on seven cores beside that
+run.
 
 The design is the frozen RTL with the patches of `eco/`, which
 `make sources` applies to a copy in `build/src`: the error counters of
@@ -76,30 +81,30 @@ from synthesis. The metal and cell ECO of releases 1.2 and 1.2.1
 (`flow/eco1*.mk`, `flow/eco1_*.tcl`, `flow/eco_diff.py`,
 `signoff/amb_chip_eco1.toml`) is outside the build and runs at 911c1b4.
 
-Release 1.4.1, run `release_19`, the flow to the read stage at f2fdd9b and from the clock stage at 1869a8a (R below):
+Release 1.4.2, run `release_20` (N below), and release 1.4.1, run `release_19` (R below), for the rows whose checks `release_20` had not finished:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | full-load throughput (`read_return_cycles`) | 24 core cycles | 24, at `QUEUE_DEPTH` 8 and 24 | sign-off bench and `make bench-depths`, R |
 | pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03 | R |
 | bench | every run passes | 12 of 12 sign-off runs and the 6 extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`, `burst_refresh`), at `QUEUE_DEPTH` 8 and 24 | R |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.6% branches; 28 of 30 and 20 of 20 | R |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.6% branches; 28 of 30 and 20 of 20 | N |
 | gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24; the 6 extra runs pass on the final netlist (`counters` in 916 s, the others in 7 to 26 s) | R |
-| crossings | every crossing listed, with its structure | 16 of 16 entries; the return-path hold into the return reset synchronizer's first stage | R |
-| setup slack, every mode, slow and typical corner | 0 | every register path met (worst +0.007 ns at the slow corner, a `u_cmd_queue` clock gate's enable; +0.136 ns next); the eight `dram_dq` read inputs miss by up to 3.880 ns at the slow corner under the tool's port model (`tool:`) and meet at the typical corner (+0.166 ns) | R |
-| hold slack, every mode and corner | 0 | met everywhere: worst +0.048 ns (shift, slow corner), +0.051 ns at the fast corner | R |
-| clock slew | 150 ps | 142.65 ps at worst (typical corner) | R |
-| slew, capacitance, fanout | Liberty's and the constraints' | every pin within its limits but the `dram_dq` pad pins, which carry 10.36 to 10.39 pF against the kit's 10 pF and load the board's driver model with the same (open) | R |
-| cells | 13,500 planned, at most 27,000 | 14,902 logic cells, 15,928 with buffers, from synthesis; 22,113 placed cells; 2,987 registers | R |
-| utilization of the core region | 53% | 58.38% after repair, tree and ECO cells | R |
-| die area | at most 10,562,500 um2 | 10,562,500 um2 (3250 um square) | R |
+| crossings | every crossing listed, with its structure | 16 of 16 entries; the return-path hold into the return reset synchronizer's first stage | N |
+| setup slack, every mode, slow and typical corner | 0 | every register path met (worst +0.119 ns at the slow corner, `u_config_regs` to `u_cmd_queue`; the `u_wdata_buf` write gate's enable +0.161 ns); the `dram_dq` read inputs miss under the tool's port model (`tool:`) by up to 4.715 ns at the slow corner (eight) and 0.363 ns at the typical corner (six) | N |
+| hold slack, every mode and corner | 0 | met everywhere: worst +0.032 ns (func and bist, at the fast and the slow corner) | N |
+| clock slew | 150 ps | 128.75 ps at worst (typical corner) | N |
+| slew, capacitance, fanout | Liberty's and the constraints' | every pin within its limits but the `dram_dq` pad pins, which carry 10.36 to 10.39 pF against the kit's 10 pF and load the board's driver model with the same (open) | N |
+| cells | 13,500 planned, at most 27,000 | 14,902 logic cells, 15,928 with buffers, from synthesis; 25,280 placed cells, the 2,720 macro diodes among them; 2,987 registers | N |
+| utilization of the core region | 53% | 59.31% after repair, tree, diode and ECO cells | N |
+| die area | at most 10,562,500 um2 | 10,562,500 um2 (3250 um square) | N |
 | idle core power over full load | 20% (19% budgeted) | 36.7%: 3.517 mW against 9.576 mW (open) | `make power-budget` on the final netlist with extracted parasitics, R |
 | quarter load power over full load | 45% | 56.5%: 5.414 mW (open) | same |
-| static IR drop at workload power | 1.6% | 0.113% (1.36 mV) | sign-off, R |
+| static IR drop at workload power | 1.6% | 0.112% (1.34 mV) | sign-off, N |
 | project checks | pass | insertion 1.835 to 3.428 ns against 3.5 ns; pass-through with pad delays 7.99 cycles southbound and 9.07 northbound; read path with the SDRAM's own edge setup +4.908 ns and hold +0.109 ns at the slow corner; four-state, scan flush (8 chains of 373 or 374 flops, 53,904 checks), utilization, views (13 of 13), scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass; the power budget misses | R |
-| DRC, LVS, antennas, supply grid | clean | sign-off's: 0 markers; pass; none; pass. This GDS breaks the kit's antenna rule on two macro nets (236 and 230 against 200) and TM2.bR at the core rings, which sign-off does not show (Open) | R |
+| DRC, LVS, antennas, supply grid | clean | sign-off's: 0 markers; pass; none; pass. `make layout-rules` on the final GDS: the antenna rule with a diode or driver counted only from the metal that joins it marks no gate at 200, and TM2.bR has no marker | N |
 
-R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
+N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage, with f11199e's pending list at sign-off. R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
 
 ### Closed
 
@@ -119,14 +124,23 @@ R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
   `rst_n`, the BIST select and the retrain holds into the domains they stop.
   The return-path hold is a `synchroniser` crossing into the return reset
   synchronizer's first stage, and sign-off finds that structure.
-- Setup of every register path in every mode at every corner, hold in every
-  mode at every corner, port skew, recovery, removal, pulse width and the
-  clock slew at every register clock pin (142.65 ps at worst against 150).
+- The antenna faults at the SRAM macros and TM2.bR at the core rings of
+  release 1.4.1's GDS (`u_rdata_buf/g_pair[0].u_high` `A_ADDR[7]`, 236 on
+  Metal3, and `g_pair[0].u_low` `B_BIST_ADDR[0]`, 230 on Metal2, against
+  200; `amb_chip:drc:rule/TM2.bR` at (1624.80, 970.36) and (1624.80,
+  2276.66)): on `release_20`'s final GDS with fill and seal ring, `make
+  check-antenna` marks no gate at the rule's 200 and `make check-tm2-space`
+  finds no marker; `make test-layout-rules` shows both checks failing on bad
+  test layouts (runs/final_15.rst).
+- Setup of every register path in every mode at every corner (worst +0.119
+  ns, run `release_20`), hold in every mode at every corner (+0.032 ns),
+  port skew, recovery, removal, pulse width and the clock slew at every
+  register clock pin (128.75 ps at worst against 150).
 - The core clock's insertion within 3.5 ns at every sink (`make insertion`,
-  1.835 to 3.428 ns).
+  1.835 to 3.428 ns in run `release_19`).
 - The read data with the SDRAM's own edge (`make check-read-path`) stands in
-  for the `dram_dq` read-setup `tool:` rows: only those eight inputs fail,
-  under the tool's one-driver model of a bidirectional port.
+  for the `dram_dq` read-setup `tool:` rows: only those inputs fail, under
+  the tool's one-driver model of a bidirectional port.
 - The return clock gate's enable held at 1 (sign-off's survivor 15) changes
   no output; `make check-idle-clocks` counts the edges of every gated clock
   that must stop at idle and fails on that mutant (runs/idle_clocks.rst).
@@ -134,30 +148,25 @@ R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
 
 ### Open
 
-- Release 1.4.1's GDS breaks the kit's antenna rule on two macro nets
-  (`u_rdata_buf/g_pair[0].u_high` `A_ADDR[7]`, 236 on Metal3, and
-  `g_pair[0].u_low` `B_BIST_ADDR[0]`, 230 on Metal2, against 200) and
-  `amb_chip:drc:rule/TM2.bR` at two places, the core rings 4 um apart at
-  (1624.80, 970.36) and (1624.80, 2276.66). The flow mends both since
-  291036b, but no run of it has reached the final GDS: on `release_20`'s
-  database after its last hold stage (no fill, no seal ring), `make
-  check-antenna` marks no gate and `make check-tm2-space` finds no marker;
-  after its first hold stage `u_wdata_buf/g_pair[1].u_low` `A_DIN[22]` stood
-  at 201.6 from Metal3, over the rule's 200 and within the allowance of 220
-  (runs/final_15.rst). The read, clock and mend stages, the final stage's
-  fill and seal ring, sign-off and the project's checks of the mended flow
-  were not run to the end. Nothing checks that each macro pin's diode joins it on
-  the pin's own metal; the router decides that.
+- `release_20`'s project checks (bench at both depths, insertion, scan
+  flush, pass-through, read path, views, power budget, scan and workload IR,
+  the extra gate-level runs) had not finished at this commit; the table
+  gives release 1.4.1's figures for them.
+- Nothing checks that each macro pin's diode joins it on the pin's own
+  metal; the router decides that. On `release_20`'s database after its first
+  hold stage one macro pin (`u_wdata_buf/g_pair[1].u_low` `A_DIN[22]`) stood
+  at 201.6, within the allowance of 220; on the final GDS none reaches 200.
 - The diodes slow the flow: `release_20`'s route stage took 1 h 48 min, about
   twice `release_19`'s, and its ECO rounds 6 to 11 minutes each, so one
-  `make signoff` now takes longer than the 3 h 35 min given under Use, and
-  no release of the mends was made.
+  `make signoff` takes longer than the 3 h 35 min given under Use and longer
+  than a working session; `release_20` ran in two.
 
 - The `dram_dq` pad pins carry 10.36 to 10.39 pF against the 10 pF to which
   the kit's bidirectional pads are characterized (review finding P4), and
   load the board's driver model with the same.
-- The read-data setup under the tool's port model at the slow corner
-  (`tool:` rows).
+- The read-data setup under the tool's port model at the slow and the
+  typical corner (`tool:` rows): the typical-corner rows, met in release
+  1.4.1 (+0.166 ns), miss by 0.363 ns again in release 1.4.2.
 - The power ratios: idle 36.7% and quarter load 56.5% of full load (3.517,
   5.414 and 9.576 mW, run `release_19`; 38.9% and 58.0% in release 1.3)
   against 20% and 45%. Four attempts are behind these figures
@@ -190,17 +199,22 @@ R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
   (runs/final_13.rst, runs/determinism.rst). `release_19` and its trial on
   `release_18`'s routed database report equal edits and timing in the fix,
   receive, read and clock stages' logs, while their databases' checksums
-  differ.
+  differ. A repeat of c6533c5 from a clean clone wrote the same DEF as
+  `release_20` at `2_floorplan`, `3_place`, `5_route` and `5_eco` while the
+  databases' checksums differ from `2_floorplan` on (runs/final_15.rst), so
+  `flow/stage_checksums.py` may name a stage at which two runs only seem to
+  part.
 - The run of record is not one clean `make signoff` of one commit: it ran
-  at f2fdd9b to the read stage and at 1869a8a from the clock stage (Status).
+  at 291036b to the read stage and at dcb23da from the clock stage, with
+  c6533c5's comment change to `flow/macro_diodes.tcl` dated back so that
+  make kept the route and ECO stages (Status, runs/final_15.rst).
 - The scheduler's Murphi model (*Protocol models*) puts rank 1's refresh
   exactly half an interval after rank 0's, so it never sees the 248-cycle
   spacing of the RTL.
-- The margins of release 1.4.1 are small: setup +0.007 ns at a
-  `u_cmd_queue` clock gate's enable (the useful skew of the mend stages
-  leaves clock gates out), a clock slew of 142.65 ps against 150 and an
-  insertion of 3.428 ns against 3.5, so another run of the same flow may
-  miss one of them by a few picoseconds.
+- The margins are small: hold +0.032 ns, and in release 1.4.1 an insertion
+  of 3.428 ns against 3.5; the clock stage read 3.596 ns at maximum RC on
+  `release_20`'s read-stage database, which its trim could not lower, so
+  `make insertion` on `release_20` may miss.
 - `make signoff` ends with status 2 while a project check misses: the power
   budget.
 - `signoff/pending` lists every open sign-off item with its figure and
@@ -219,6 +233,7 @@ R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
 | 1.3 | a9fb018 | `release_17` | SIGNOFF OPEN | a new run of the frozen RTL with the counters of 1.2 and five mends: writes queued before calibration kept with their data, a return-path reset asserted on `dram_rclk`, one more idle bus cycle after a long calibration round trip (return delays up to 26 ns), `t_rp` 0 taken as 1 in the bank times, a 101.8 us power-up wait; version 0x03; the documents' corrections; open: only the open items of 1.2.1 |
 | 1.4 | d1ef345 | `release_18` (resumed after the ECO fix stage stopped) | SIGNOFF FAIL | a read in second place passes a head write that waits for its data; version 0x04; not a clean run; failed: the clock slew at three `u_cmd_queue` flops (158.68 ps), three `u_config_regs` setup paths (-0.063 ns), the insertion check (3.649 ns), with the open items of 1.3 |
 | 1.4.1 | 1869a8a | `release_19` (f2fdd9b to the read stage, 1869a8a from the clock stage) | SIGNOFF OPEN | the design of 1.4 with the ECO stages changed: far clock loads and late registers in the fix stage, a clock stage for insertion and the typical-corner clock slew, setup mended by useful skew in the mend stages; worst register path +0.007 ns, clock slew 142.65 ps, insertion 3.428 ns; open: only the open items of 1.3 but the typical-corner `dram_dq` rows, which pass |
+| 1.4.2 | f11199e | `release_20` (291036b to the read stage, dcb23da from the clock stage, f11199e's pending list) | SIGNOFF OPEN | an antenna diode at each SRAM input and each gate that an SRAM output drives, the core rings 5 um apart on TopMetal2, and ECO mends for what the diodes' placement moved (a second buf_16 for a clock leaf's far flops, useful skew at clock gates); the strict antenna check and TM2.bR pass on the final GDS; worst register path +0.119 ns, hold +0.032 ns, clock slew 128.75 ps; open: the open items of 1.4.1 and the typical-corner `dram_dq` `tool:` rows again (0.363 ns); the project checks had not finished at the release's records |
 
 Git tags are not carried with the repository, so this table is the record
 of each release. A release is the layout and hand-off of its run of record:
@@ -227,8 +242,10 @@ the GDS with seal ring and fill, the views of `make views`, the pin list
 is signed off. `signoff run --release` was not run, because nothing may be
 open for it, and every miss of a release stands with its figure and cause
 in `signoff/pending` at its commit (for 1.4.1, at the commit of its records,
-which follows 1869a8a and changes no script). Those of 1.4.1 are listed
-under *Open* above. Release 1.4.1 fails no item that release 1.3 passed. Releases 1.2
+which follows 1869a8a and changes no script). Those of 1.4.2 are listed
+under *Open* above. But for the typical-corner `dram_dq` `tool:` rows, which
+release 1.4.1 passed and releases 1.0 to 1.3 failed under the tool's port
+model, release 1.4.2 fails no sign-off item that release 1.4.1 passed. Releases 1.2
 and 1.2.1 are layout ECOs on release 1.1.1's layout, made by the scripts
 that run at 911c1b4.
 
@@ -277,10 +294,13 @@ The Murphi models need the Debian package rumur.
 | `make image` | the layout picture of the placed design |
 
 `build/` holds every generated file. One clean `make signoff THREADS=8
-CPUS=7-14` took 3 h 35 min (run `release_17`, release 1.3, with a trial's
-checks and CI on the other cores); in it the flow to GDS took about 2 h, sign-off
-about 30 min and the project's checks the rest, of which each bench build
-takes 10 to 12 minutes. The flow's result can differ with the thread count,
+CPUS=7-14` took 3 h 35 min before the macro diodes (run `release_17`,
+release 1.3, with a trial's checks and CI on the other cores); in it the
+flow to GDS took about 2 h, sign-off about 30 min and the project's checks
+the rest, of which each bench build takes 10 to 12 minutes. With the diodes
+(run `release_20`) the flow to the read ECO stage took 4 h 45 min, the clock,
+mend and final stages about an hour, sign-off 50 minutes and the strict
+antenna check 30 to 40 minutes beside it. The flow's result can differ with the thread count,
 so give `THREADS` with every run that is compared with another. Note that
 `make signoff` calls `make views` and the power targets again, which
 rebuild the flow's stages when a flow script or a patch is newer than their
