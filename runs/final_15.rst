@@ -198,7 +198,13 @@ layout-rules`` beside sign-off)::
 
 The project's checks of ``make signoff`` (bench at both depths, insertion,
 scan flush, pass-through, read path, views, power, IR, the extra gate-level
-runs) were still running when this record was written.
+runs) were still running when this record was written: the sign-off bench
+(18 runs) had passed and the bench at depth 8 too. Two of them ran
+meanwhile on the final database in a copy of the run's tree, on cores 0
+to 6: ``make insertion`` PASS, core clock insertion 1.963 to 3.434 ns at
+the 2,621 rising-edge sinks and 1.747 to 2.388 ns at the five falling-edge
+ones, none over 3.5 ns; ``make check-read-path`` PASS, setup +4.061 ns and
+hold +0.263 ns at the slow corner and +5.610 and +0.674 ns at the fast.
 
 Two runs of one flow
 --------------------

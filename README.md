@@ -101,7 +101,7 @@ Release 1.4.2, run `release_20` (N below), and release 1.4.1, run `release_19` (
 | idle core power over full load | 20% (19% budgeted) | 36.7%: 3.517 mW against 9.576 mW (open) | `make power-budget` on the final netlist with extracted parasitics, R |
 | quarter load power over full load | 45% | 56.5%: 5.414 mW (open) | same |
 | static IR drop at workload power | 1.6% | 0.112% (1.34 mV) | sign-off, N |
-| project checks | pass | insertion 1.835 to 3.428 ns against 3.5 ns; pass-through with pad delays 7.99 cycles southbound and 9.07 northbound; read path with the SDRAM's own edge setup +4.908 ns and hold +0.109 ns at the slow corner; four-state, scan flush (8 chains of 373 or 374 flops, 53,904 checks), utilization, views (13 of 13), scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass; the power budget misses | R |
+| project checks | pass | insertion 1.747 to 3.434 ns against 3.5 ns (N); read path with the SDRAM's own edge setup +4.061 ns and hold +0.263 ns at the slow corner (N); pass-through with pad delays 7.99 cycles southbound and 9.07 northbound; four-state, scan flush (8 chains of 373 or 374 flops, 53,904 checks), utilization, views (13 of 13), scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass; the power budget misses | R |
 | DRC, LVS, antennas, supply grid | clean | sign-off's: 0 markers; pass; none; pass. `make layout-rules` on the final GDS: the antenna rule with a diode or driver counted only from the metal that joins it marks no gate at 200, and TM2.bR has no marker | N |
 
 N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage, with f11199e's pending list at sign-off. R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
@@ -136,11 +136,13 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
   ns, run `release_20`), hold in every mode at every corner (+0.032 ns),
   port skew, recovery, removal, pulse width and the clock slew at every
   register clock pin (128.75 ps at worst against 150).
-- The core clock's insertion within 3.5 ns at every sink (`make insertion`,
-  1.835 to 3.428 ns in run `release_19`).
-- The read data with the SDRAM's own edge (`make check-read-path`) stands in
-  for the `dram_dq` read-setup `tool:` rows: only those inputs fail, under
-  the tool's one-driver model of a bidirectional port.
+- The core clock's insertion within 3.5 ns at every sink (`make insertion`
+  on `release_20`'s final database, 1.747 to 3.434 ns).
+- The read data with the SDRAM's own edge (`make check-read-path` on
+  `release_20`'s final database: setup +4.061 ns and hold +0.263 ns at the
+  slow corner, +5.610 and +0.674 ns at the fast) stands in for the
+  `dram_dq` read-setup `tool:` rows: only those inputs fail, under the
+  tool's one-driver model of a bidirectional port.
 - The return clock gate's enable held at 1 (sign-off's survivor 15) changes
   no output; `make check-idle-clocks` counts the edges of every gated clock
   that must stop at idle and fails on that mutant (runs/idle_clocks.rst).
@@ -148,10 +150,12 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 
 ### Open
 
-- `release_20`'s project checks (bench at both depths, insertion, scan
-  flush, pass-through, read path, views, power budget, scan and workload IR,
-  the extra gate-level runs) had not finished at this commit; the table
-  gives release 1.4.1's figures for them.
+- `release_20`'s project checks in `make signoff` (bench at both depths,
+  scan flush, pass-through, views, power budget, scan and workload IR, the
+  extra gate-level runs) had not finished at this commit; the table gives
+  release 1.4.1's figures for them. `make insertion` and `make
+  check-read-path` ran on its final database in a copy of its tree, on
+  other cores (runs/final_15.rst).
 - Nothing checks that each macro pin's diode joins it on the pin's own
   metal; the router decides that. On `release_20`'s database after its first
   hold stage one macro pin (`u_wdata_buf/g_pair[1].u_low` `A_DIN[22]`) stood
@@ -168,7 +172,8 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
   typical corner (`tool:` rows): the typical-corner rows, met in release
   1.4.1 (+0.166 ns), miss by 0.363 ns again in release 1.4.2.
 - The power ratios: idle 36.7% and quarter load 56.5% of full load (3.517,
-  5.414 and 9.576 mW, run `release_19`; 38.9% and 58.0% in release 1.3)
+  5.414 and 9.576 mW, run `release_19`; 38.9% and 58.0% in release 1.3;
+  not yet measured on `release_20`)
   against 20% and 45%. Four attempts are behind these figures
   (runs/power_tree_trial.rst, runs/power_refresh_gate_trial.rst,
   runs/power_recovery_trial.rst); the receive units, which keep their rate,
@@ -211,10 +216,10 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 - The scheduler's Murphi model (*Protocol models*) puts rank 1's refresh
   exactly half an interval after rank 0's, so it never sees the 248-cycle
   spacing of the RTL.
-- The margins are small: hold +0.032 ns, and in release 1.4.1 an insertion
-  of 3.428 ns against 3.5; the clock stage read 3.596 ns at maximum RC on
-  `release_20`'s read-stage database, which its trim could not lower, so
-  `make insertion` on `release_20` may miss.
+- The margins are small: hold +0.032 ns and an insertion of 3.434 ns
+  against 3.5 (the clock stage, at maximum RC, read 3.596 ns and could not
+  trim it), so another run of the same flow may miss one of them by a few
+  picoseconds.
 - `make signoff` ends with status 2 while a project check misses: the power
   budget.
 - `signoff/pending` lists every open sign-off item with its figure and
