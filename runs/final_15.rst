@@ -205,6 +205,13 @@ to 6: ``make insertion`` PASS, core clock insertion 1.963 to 3.434 ns at
 the 2,621 rising-edge sinks and 1.747 to 2.388 ns at the five falling-edge
 ones, none over 3.5 ns; ``make check-read-path`` PASS, setup +4.061 ns and
 hold +0.263 ns at the slow corner and +5.610 and +0.674 ns at the fast.
+In the same copy, ``make project-checks`` passed: utilization 59.31% after
+repair, four-state (every output known from cycle 4), the read path, and
+pass-through with pad delays at 7.92 cycles southbound and 9.04 northbound
+(limit 10), the last after the bench's ``workload`` log of the run was
+copied in; ``make views`` wrote and checked 13 of 13 views; ``make
+pin-list`` found every pad on its edge; ``make scan-flush`` passed (8
+chains, 53,904 checks).
 
 Two runs of one flow
 --------------------

@@ -101,7 +101,7 @@ Release 1.4.2, run `release_20` (N below), and release 1.4.1, run `release_19` (
 | idle core power over full load | 20% (19% budgeted) | 36.7%: 3.517 mW against 9.576 mW (open) | `make power-budget` on the final netlist with extracted parasitics, R |
 | quarter load power over full load | 45% | 56.5%: 5.414 mW (open) | same |
 | static IR drop at workload power | 1.6% | 0.112% (1.34 mV) | sign-off, N |
-| project checks | pass | insertion 1.747 to 3.434 ns against 3.5 ns (N); read path with the SDRAM's own edge setup +4.061 ns and hold +0.263 ns at the slow corner (N); pass-through with pad delays 7.99 cycles southbound and 9.07 northbound; four-state, scan flush (8 chains of 373 or 374 flops, 53,904 checks), utilization, views (13 of 13), scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass; the power budget misses | R |
+| project checks | pass | insertion 1.747 to 3.434 ns against 3.5 ns; read path with the SDRAM's own edge setup +4.061 ns and hold +0.263 ns at the slow corner; pass-through with pad delays 7.92 cycles southbound and 9.04 northbound; four-state, scan flush (8 chains, 53,904 checks), utilization and views (13 of 13) pass (N, on its final database in a copy of its tree); scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass and the power budget misses (R) | R |
 | DRC, LVS, antennas, supply grid | clean | sign-off's: 0 markers; pass; none; pass. `make layout-rules` on the final GDS: the antenna rule with a diode or driver counted only from the metal that joins it marks no gate at 200, and TM2.bR has no marker | N |
 
 N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage, with f11199e's pending list at sign-off. R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
@@ -150,12 +150,13 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 
 ### Open
 
-- `release_20`'s project checks in `make signoff` (bench at both depths,
-  scan flush, pass-through, views, power budget, scan and workload IR, the
-  extra gate-level runs) had not finished at this commit; the table gives
-  release 1.4.1's figures for them. `make insertion` and `make
-  check-read-path` ran on its final database in a copy of its tree, on
-  other cores (runs/final_15.rst).
+- `release_20`'s project checks in `make signoff` had not finished at this
+  commit. Its sign-off bench and the bench at depth 8 passed there; `make
+  insertion`, `project-checks` (utilization, pass-through, four-state, read
+  path), `views`, `pin-list` and `scan-flush` passed on its final database
+  in a copy of its tree, on other cores (runs/final_15.rst). The power
+  budget, scan and workload IR and the extra gate-level runs were not
+  measured on it by then; the table gives release 1.4.1's figures for them.
 - Nothing checks that each macro pin's diode joins it on the pin's own
   metal; the router decides that. On `release_20`'s database after its first
   hold stage one macro pin (`u_wdata_buf/g_pair[1].u_low` `A_DIN[22]`) stood
