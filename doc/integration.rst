@@ -11,9 +11,9 @@ and what the hand-off contains. Pins and registers are specified in
 with its edge, clock and budget is listed in *Fling-AMB pin list*.
 
 The chip is not signed off. The figures below are those of run
-``release_19``, the layout of release 1.4.1, unless a row names another run.
+``release_20``, the layout of release 1.4.2, unless a row names another run.
 Every register path meets setup and hold in every mode at every corner
-(worst setup +0.007 ns and worst hold +0.048 ns, both at the slow corner),
+(worst setup +0.119 ns at the slow corner and worst hold +0.032 ns),
 and the misses that still stand are listed under *Open items*.
 
 Hand-off views
@@ -393,12 +393,12 @@ drive ``rst_n`` low, clear ``test_mode`` and release ``rst_n``.
 Power and IR drop
 -----------------
 
-The table gives run ``release_19`` at the typical corner on the final
+The table gives run ``release_20`` at the typical corner on the final
 netlist with extracted parasitics, from the testbench's workload runs. Core
 power is that of ``make power-budget``: cells, macros and the input pads'
 drive of core nets, with the pad cells left out. The static IR drop of each
 rail is that of ``make workload-ir``, with 1.25 times the power of the cells
-and macros (4.32, 6.70 and 11.89 mW) on the core grid. The SRAM power comes
+and macros (4.27, 6.61 and 11.75 mW) on the core grid. The SRAM power comes
 from the macro's typical Liberty view only, so the figures are estimates.
 
 .. list-table::
@@ -409,25 +409,26 @@ from the macro's typical Liberty view only, so the figures are estimates.
      - ratio to full load (limit)
      - IR drop at 1.25 times, ``VDD`` and ``VSS`` (limit 2%)
    * - full load (``workload``, a read return in every northbound frame)
-     - 9.58 mW
+     - 9.46 mW
      - 100%
-     - 0.277% and 0.485%
+     - 0.244% and 0.359%
    * - one read frame in four (``quarter``)
-     - 5.41 mW
+     - 5.35 mW
      - 56.5% (45%)
-     - 0.252% and 0.459%
+     - 0.220% and 0.336%
    * - idle (``idle``, idle frames both ways, refresh running)
-     - 3.52 mW
+     - 3.47 mW
      - 36.7% (20%)
-     - 0.240% and 0.447%
+     - 0.208% and 0.326%
    * - scan shift, every chain flushed
-     - 10.70 mW
+     - 10.83 mW
      -
-     - 0.146% and 0.101% at its own power
+     - 0.103% and 0.111% at its own power
 
 Releases 1.2.1 and 1.1 drew 8.98 and 8.95 mW at full load, 57.2% and 37.9%
 of it at quarter load and idle; release 1.3 (run ``release_17``) drew
-9.19 mW, 58.0% and 38.9%. Sign-off's own IR check gives 0.113% (1.36 mV) at
+9.19 mW, 58.0% and 38.9%, and release 1.4.1 (run ``release_19``) 9.58 mW,
+56.5% and 36.7%. Sign-off's own IR check gives 0.112% (1.34 mV) at
 the workload's power. Its method spreads the power over the
 grid, while ``make workload-ir`` puts each instance's power on its own pins,
 so the two differ; both are far under the limit.
@@ -435,7 +436,7 @@ so the two differ; both are far under the limit.
 Open items
 ----------
 
-These misses stand after run ``release_19``, each with its figure. Every
+These misses stand after run ``release_20``, each with its figure. Every
 other item of sign-off passes, and ``signoff/pending`` lists each open item
 with its cause.
 
@@ -443,15 +444,16 @@ with its cause.
    :header-rows: 1
 
    * - item
-     - figure, run ``release_19``
+     - figure, run ``release_20``
      - cause
    * - read-data setup under the sign-off's port model
-     - up to -3.880 ns on the eight ``dram_dq`` inputs at the slow corner
-       (30.33 ns in all); met at the typical corner (+0.166 ns)
+     - up to -4.715 ns on the eight ``dram_dq`` inputs at the slow corner
+       (34.31 ns in all), up to -0.363 ns on six at the typical corner
+       (1.042 ns in all)
      - the model drives the read data from a ``sg13g2_buf_8`` into the write
        direction's 10 pF after the 8.0 ns that already contain the board.
-       With the SDRAM's own edge the read path meets setup by 4.908 ns and
-       hold by 0.109 ns at the slow corner (5.957 and 0.599 ns at the fast)
+       With the SDRAM's own edge the read path meets setup by 4.061 ns and
+       hold by 0.263 ns at the slow corner (5.610 and 0.674 ns at the fast)
    * - pad loads
      - 10.36 to 10.39 pF on the ``dram_dq`` pad pins against the pads'
        10 pF tables

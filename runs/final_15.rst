@@ -211,7 +211,11 @@ pass-through with pad delays at 7.92 cycles southbound and 9.04 northbound
 (limit 10), the last after the bench's ``workload`` log of the run was
 copied in; ``make views`` wrote and checked 13 of 13 views; ``make
 pin-list`` found every pad on its edge; ``make scan-flush`` passed (8
-chains, 53,904 checks).
+chains, 53,904 checks); ``make power-budget`` missed as in release 1.4.1
+(idle 3.470, quarter 5.345 and full load 9.459 mW: 36.7% and 56.5% against
+20% and 45%); ``make scan-ir`` passed (0.103% ``VDD``, 0.111% ``VSS`` at
+10.83 mW) and ``make workload-ir`` passed (0.359% at worst, ``VSS`` at full
+load).
 
 Two runs of one flow
 --------------------

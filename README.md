@@ -98,10 +98,10 @@ Release 1.4.2, run `release_20` (N below), and release 1.4.1, run `release_19` (
 | cells | 13,500 planned, at most 27,000 | 14,902 logic cells, 15,928 with buffers, from synthesis; 25,280 placed cells, the 2,720 macro diodes among them; 2,987 registers | N |
 | utilization of the core region | 53% | 59.31% after repair, tree, diode and ECO cells | N |
 | die area | at most 10,562,500 um2 | 10,562,500 um2 (3250 um square) | N |
-| idle core power over full load | 20% (19% budgeted) | 36.7%: 3.517 mW against 9.576 mW (open) | `make power-budget` on the final netlist with extracted parasitics, R |
-| quarter load power over full load | 45% | 56.5%: 5.414 mW (open) | same |
+| idle core power over full load | 20% (19% budgeted) | 36.7%: 3.470 mW against 9.459 mW (open) | `make power-budget` on the final netlist with extracted parasitics, N (in a copy of its tree) |
+| quarter load power over full load | 45% | 56.5%: 5.345 mW (open) | same |
 | static IR drop at workload power | 1.6% | 0.112% (1.34 mV) | sign-off, N |
-| project checks | pass | insertion 1.747 to 3.434 ns against 3.5 ns; read path with the SDRAM's own edge setup +4.061 ns and hold +0.263 ns at the slow corner; pass-through with pad delays 7.92 cycles southbound and 9.04 northbound; four-state, scan flush (8 chains, 53,904 checks), utilization and views (13 of 13) pass (N, on its final database in a copy of its tree); scan IR (0.146% `VDD`) and workload IR (0.485% at worst) pass and the power budget misses (R) | R |
+| project checks | pass | insertion 1.747 to 3.434 ns against 3.5 ns; read path with the SDRAM's own edge setup +4.061 ns and hold +0.263 ns at the slow corner; pass-through with pad delays 7.92 cycles southbound and 9.04 northbound; four-state, scan flush (8 chains, 53,904 checks), utilization, views (13 of 13), scan IR (0.111% `VSS`) and workload IR (0.359% at worst) pass, and the power budget misses (N, on its final database in a copy of its tree) | R |
 | DRC, LVS, antennas, supply grid | clean | sign-off's: 0 markers; pass; none; pass. `make layout-rules` on the final GDS: the antenna rule with a diode or driver counted only from the metal that joins it marks no gate at 200, and TM2.bR has no marker | N |
 
 N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage, with f11199e's pending list at sign-off. R: run `release_19`, f2fdd9b to the read stage and 1869a8a from the clock stage.
@@ -153,10 +153,11 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 - `release_20`'s project checks in `make signoff` had not finished at this
   commit. Its sign-off bench and the bench at depth 8 passed there; `make
   insertion`, `project-checks` (utilization, pass-through, four-state, read
-  path), `views`, `pin-list` and `scan-flush` passed on its final database
-  in a copy of its tree, on other cores (runs/final_15.rst). The power
-  budget, scan and workload IR and the extra gate-level runs were not
-  measured on it by then; the table gives release 1.4.1's figures for them.
+  path), `views`, `pin-list`, `scan-flush`, `scan-ir` and `workload-ir`
+  passed and `power-budget` missed as before on its final database in a
+  copy of its tree, on other cores (runs/final_15.rst). The bench at depth
+  24 and the extra gate-level runs (`make gate-extra`) had not run on it;
+  the table gives release 1.4.1's figures for those.
 - Nothing checks that each macro pin's diode joins it on the pin's own
   metal; the router decides that. On `release_20`'s database after its first
   hold stage one macro pin (`u_wdata_buf/g_pair[1].u_low` `A_DIN[22]`) stood
@@ -172,9 +173,9 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 - The read-data setup under the tool's port model at the slow and the
   typical corner (`tool:` rows): the typical-corner rows, met in release
   1.4.1 (+0.166 ns), miss by 0.363 ns again in release 1.4.2.
-- The power ratios: idle 36.7% and quarter load 56.5% of full load (3.517,
-  5.414 and 9.576 mW, run `release_19`; 38.9% and 58.0% in release 1.3;
-  not yet measured on `release_20`)
+- The power ratios: idle 36.7% and quarter load 56.5% of full load (3.470,
+  5.345 and 9.459 mW, run `release_20`; the same ratios in release 1.4.1,
+  38.9% and 58.0% in release 1.3)
   against 20% and 45%. Four attempts are behind these figures
   (runs/power_tree_trial.rst, runs/power_refresh_gate_trial.rst,
   runs/power_recovery_trial.rst); the receive units, which keep their rate,
