@@ -48,8 +48,9 @@ only on the rows of the pending list. Every register path meets setup (worst
 +0.119 ns at the slow corner), hold is met everywhere (+0.032 ns at worst),
 and the clock slew is 128.75 ps at worst. The run is not one clean `make
 signoff` of one commit. Its project checks were still running at this
-commit; all of them but the bench at depth 24 and the extra gate-level runs
-ran on its final database in a copy of its tree (Open), and the table
+commit: there the bench at both depths, insertion, scan flush, the project
+checks and views had passed; all but the extra gate-level runs also ran on
+its final database in a copy of its tree (Open), and the table
 below gives release 1.4.1's figures (run `release_19`) only where a row
 names R. CI passed on a clean
 clone of f11199e with an empty HOME in 81 min, on seven cores beside that
@@ -87,9 +88,9 @@ Release 1.4.2, run `release_20` (N below), and release 1.4.1, run `release_19` (
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| full-load throughput (`read_return_cycles`) | 24 core cycles | 24, at `QUEUE_DEPTH` 8 (N) and 24 (R) | sign-off bench and `make bench-depths` |
+| full-load throughput (`read_return_cycles`) | 24 core cycles | 24, at `QUEUE_DEPTH` 8 and 24 | sign-off bench and `make bench-depths`, N |
 | pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03 | N |
-| bench | every run passes | 12 of 12 sign-off runs and the 6 extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`, `burst_refresh`), at `QUEUE_DEPTH` 8 (N) and 24 (R) | N, R |
+| bench | every run passes | 12 of 12 sign-off runs and the 6 extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`, `burst_refresh`), at `QUEUE_DEPTH` 8 and 24 | N |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.6% branches; 28 of 30 and 20 of 20 | N |
 | gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24 (N); the 6 extra runs pass on the final netlist (`counters` in 916 s, the others in 7 to 26 s) (R) | N, R |
 | crossings | every crossing listed, with its structure | 16 of 16 entries; the return-path hold into the return reset synchronizer's first stage | N |
@@ -153,13 +154,15 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 ### Open
 
 - `release_20`'s project checks in `make signoff` had not finished at this
-  commit. Its sign-off bench and the bench at depth 8 passed there; `make
+  commit. The bench at both depths (18 of 18 runs each), `insertion`,
+  `scan-flush`, `project-checks` and `views` passed there, with the figures
+  below; `make
   insertion`, `project-checks` (utilization, pass-through, four-state, read
   path), `views`, `pin-list`, `scan-flush`, `scan-ir` and `workload-ir`
   passed and `power-budget` missed as before on its final database in a
-  copy of its tree, on other cores (runs/final_15.rst). The bench at depth
-  24 and the extra gate-level runs (`make gate-extra`) had not run on it;
-  the table gives release 1.4.1's figures for those.
+  copy of its tree, on other cores (runs/final_15.rst). The extra
+  gate-level runs (`make gate-extra`) had not run on it; the table gives
+  release 1.4.1's figures for those.
 - Nothing checks that each macro pin's diode joins it on the pin's own
   metal; the router decides that. On `release_20`'s database after its first
   hold stage one macro pin (`u_wdata_buf/g_pair[1].u_low` `A_DIN[22]`) stood
@@ -242,7 +245,7 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 | 1.3 | a9fb018 | `release_17` | SIGNOFF OPEN | a new run of the frozen RTL with the counters of 1.2 and five mends: writes queued before calibration kept with their data, a return-path reset asserted on `dram_rclk`, one more idle bus cycle after a long calibration round trip (return delays up to 26 ns), `t_rp` 0 taken as 1 in the bank times, a 101.8 us power-up wait; version 0x03; the documents' corrections; open: only the open items of 1.2.1 |
 | 1.4 | d1ef345 | `release_18` (resumed after the ECO fix stage stopped) | SIGNOFF FAIL | a read in second place passes a head write that waits for its data; version 0x04; not a clean run; failed: the clock slew at three `u_cmd_queue` flops (158.68 ps), three `u_config_regs` setup paths (-0.063 ns), the insertion check (3.649 ns), with the open items of 1.3 |
 | 1.4.1 | 1869a8a | `release_19` (f2fdd9b to the read stage, 1869a8a from the clock stage) | SIGNOFF OPEN | the design of 1.4 with the ECO stages changed: far clock loads and late registers in the fix stage, a clock stage for insertion and the typical-corner clock slew, setup mended by useful skew in the mend stages; worst register path +0.007 ns, clock slew 142.65 ps, insertion 3.428 ns; open: only the open items of 1.3 but the typical-corner `dram_dq` rows, which pass |
-| 1.4.2 | f11199e | `release_20` (291036b to the read stage, dcb23da from the clock stage, f11199e's pending list) | SIGNOFF OPEN | an antenna diode at each SRAM input and each gate that an SRAM output drives, the core rings 5 um apart on TopMetal2, and ECO mends for what the diodes' placement moved (a second buf_16 for a clock leaf's far flops, useful skew at clock gates); the strict antenna check and TM2.bR pass on the final GDS; worst register path +0.119 ns, hold +0.032 ns, clock slew 128.75 ps; insertion 3.434 ns; open: the open items of 1.4.1 and the typical-corner `dram_dq` `tool:` rows again (0.363 ns); the project checks pass but the power budget, as before (the bench at depth 24 and the extra gate-level runs not finished at the release's records) |
+| 1.4.2 | f11199e | `release_20` (291036b to the read stage, dcb23da from the clock stage, f11199e's pending list) | SIGNOFF OPEN | an antenna diode at each SRAM input and each gate that an SRAM output drives, the core rings 5 um apart on TopMetal2, and ECO mends for what the diodes' placement moved (a second buf_16 for a clock leaf's far flops, useful skew at clock gates); the strict antenna check and TM2.bR pass on the final GDS; worst register path +0.119 ns, hold +0.032 ns, clock slew 128.75 ps; insertion 3.434 ns; open: the open items of 1.4.1 and the typical-corner `dram_dq` `tool:` rows again (0.363 ns); the project checks pass but the power budget, as before (the extra gate-level runs not finished at the release's records) |
 
 Git tags are not carried with the repository, so this table is the record
 of each release. A release is the layout and hand-off of its run of record:
