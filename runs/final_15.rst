@@ -215,7 +215,8 @@ chains, 53,904 checks); ``make power-budget`` missed as in release 1.4.1
 (idle 3.470, quarter 5.345 and full load 9.459 mW: 36.7% and 56.5% against
 20% and 45%); ``make scan-ir`` passed (0.103% ``VDD``, 0.111% ``VSS`` at
 10.83 mW) and ``make workload-ir`` passed (0.359% at worst, ``VSS`` at full
-load).
+load). ``make gate-extra`` passed the six extra runs on the final netlist
+(``counters`` in 883 s, the others in 8 to 40 s).
 
 Two runs of one flow
 --------------------
