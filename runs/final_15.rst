@@ -196,12 +196,14 @@ layout-rules`` beside sign-off)::
     # markers of other rules: 0
     antenna_strict PASS
 
-The project's checks of ``make signoff`` (bench at both depths, insertion,
-scan flush, pass-through, read path, views, power, IR, the extra gate-level
-runs) were still running when this record was written: the sign-off bench
-(18 runs) had passed and the bench at depth 8 too. Two of them ran
-meanwhile on the final database in a copy of the run's tree, on cores 0
-to 6: ``make insertion`` PASS, core clock insertion 1.963 to 3.434 ns at
+The project's checks of ``make signoff`` ended at 08:47, with the same
+figures as the copy below, but the extra gate-level runs' times
+(``counters`` in 921 s, the others in 7 to 37 s): every one passes but the
+power budget, so ``make signoff`` ended with status 2, as in release 1.4.1.
+The bench passed at queue depths 8 and 24 (18 of 18 runs each). The stage
+checksums are in runs/release_20.checksums. While they ran, the same checks
+ran on the final database in a copy of the run's tree, on cores 0 to 6,
+to have their figures earlier: ``make insertion`` PASS, core clock insertion 1.963 to 3.434 ns at
 the 2,621 rising-edge sinks and 1.747 to 2.388 ns at the five falling-edge
 ones, none over 3.5 ns; ``make check-read-path`` PASS, setup +4.061 ns and
 hold +0.263 ns at the slow corner and +5.610 and +0.674 ns at the fast.
@@ -239,4 +241,3 @@ Not run
 - A clean ``make signoff`` of one commit from synthesis to the end: the run
   of record went to the read stage at 291036b and on from the clock stage
   at dcb23da.
-- ``release_20``'s project checks, to their end, at this record.

@@ -47,10 +47,10 @@ pulled before sign-off: SIGNOFF OPEN, 26 groups passed, slack and electrical ope
 only on the rows of the pending list. Every register path meets setup (worst
 +0.119 ns at the slow corner), hold is met everywhere (+0.032 ns at worst),
 and the clock slew is 128.75 ps at worst. The run is not one clean `make
-signoff` of one commit. Its project checks were still running at this
-commit: there the bench at both depths, insertion, scan flush, the project
-checks and views had passed, and the rest ran on its final database in a
-copy of its tree (Open); every figure of the table below is `release_20`'s. CI passed on a clean
+signoff` of one commit. Its project checks pass but the power budget, and
+`make signoff` ends with status 2 on that miss, as before; every figure of
+the table below is `release_20`'s (stage checksums in
+runs/release_20.checksums). CI passed on a clean
 clone of f11199e with an empty HOME in 81 min, on seven cores beside that
 run.
 
@@ -90,7 +90,7 @@ Release 1.4.2, run `release_20` (N below):
 | pass-through, RTL pin to pin (`sb_pass_cycles`, `nb_pass_cycles`) | 10 core cycles (RTL held to 9) | 6.94 and 8.03 | N |
 | bench | every run passes | 12 of 12 sign-off runs and the 6 extra runs (`counters`, `init_writes`, `return_reset_load`, `long_return`, `precharge_zero`, `burst_refresh`), at `QUEUE_DEPTH` 8 and 24 | N |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.6% branches; 28 of 30 and 20 of 20 | N |
-| gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24; the 6 extra runs pass on the final netlist (`counters` in 883 s, the others in 8 to 40 s; in a copy of its tree) | N |
+| gate-level runs (synthesized and final netlist, four starts each) | every run passes | 24 of 24; the 6 extra runs pass on the final netlist (`counters` in 921 s, the others in 7 to 37 s) | N |
 | crossings | every crossing listed, with its structure | 16 of 16 entries; the return-path hold into the return reset synchronizer's first stage | N |
 | setup slack, every mode, slow and typical corner | 0 | every register path met (worst +0.119 ns at the slow corner, `u_config_regs` to `u_cmd_queue`; the `u_wdata_buf` write gate's enable +0.161 ns); the `dram_dq` read inputs miss under the tool's port model (`tool:`) by up to 4.715 ns at the slow corner (eight) and 0.363 ns at the typical corner (six) | N |
 | hold slack, every mode and corner | 0 | met everywhere: worst +0.032 ns (func and bist, at the fast and the slow corner) | N |
@@ -102,7 +102,7 @@ Release 1.4.2, run `release_20` (N below):
 | idle core power over full load | 20% (19% budgeted) | 36.7%: 3.470 mW against 9.459 mW (open) | `make power-budget` on the final netlist with extracted parasitics, N (in a copy of its tree) |
 | quarter load power over full load | 45% | 56.5%: 5.345 mW (open) | same |
 | static IR drop at workload power | 1.6% | 0.112% (1.34 mV) | sign-off, N |
-| project checks | pass | insertion 1.747 to 3.434 ns against 3.5 ns; read path with the SDRAM's own edge setup +4.061 ns and hold +0.263 ns at the slow corner; pass-through with pad delays 7.92 cycles southbound and 9.04 northbound; four-state, scan flush (8 chains, 53,904 checks), utilization, views (13 of 13), scan IR (0.111% `VSS`) and workload IR (0.359% at worst) pass, and the power budget misses (N, on its final database in a copy of its tree) | R |
+| project checks | pass | insertion 1.747 to 3.434 ns against 3.5 ns; read path with the SDRAM's own edge setup +4.061 ns and hold +0.263 ns at the slow corner; pass-through with pad delays 7.92 cycles southbound and 9.04 northbound; four-state, scan flush (8 chains, 53,904 checks), utilization, views (13 of 13), scan IR (0.111% `VSS`) and workload IR (0.359% at worst) pass, and the power budget misses | N |
 | DRC, LVS, antennas, supply grid | clean | sign-off's: 0 markers; pass; none; pass. `make layout-rules` on the final GDS: the antenna rule with a diode or driver counted only from the metal that joins it marks no gate at 200, and TM2.bR has no marker | N |
 
 N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage, with f11199e's pending list at sign-off.
@@ -151,13 +151,6 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 
 ### Open
 
-- `release_20`'s `make signoff` had not ended at this commit: the bench at
-  both depths (18 of 18 runs each), `insertion`, `scan-flush`,
-  `project-checks` and `views` had passed there, and its power, IR and
-  extra gate-level targets were still running. Those, with `pin-list`, ran
-  on its final database in a copy of its tree on other cores: `scan-ir`,
-  `workload-ir` and `gate-extra` pass and `power-budget` misses as before
-  (runs/final_15.rst).
 - Nothing checks that each macro pin's diode joins it on the pin's own
   metal; the router decides that. On `release_20`'s database after its first
   hold stage one macro pin (`u_wdata_buf/g_pair[1].u_low` `A_DIN[22]`) stood
@@ -238,7 +231,7 @@ N: run `release_20`, 291036b to the read stage and dcb23da from the clock stage,
 | 1.3 | a9fb018 | `release_17` | SIGNOFF OPEN | a new run of the frozen RTL with the counters of 1.2 and five mends: writes queued before calibration kept with their data, a return-path reset asserted on `dram_rclk`, one more idle bus cycle after a long calibration round trip (return delays up to 26 ns), `t_rp` 0 taken as 1 in the bank times, a 101.8 us power-up wait; version 0x03; the documents' corrections; open: only the open items of 1.2.1 |
 | 1.4 | d1ef345 | `release_18` (resumed after the ECO fix stage stopped) | SIGNOFF FAIL | a read in second place passes a head write that waits for its data; version 0x04; not a clean run; failed: the clock slew at three `u_cmd_queue` flops (158.68 ps), three `u_config_regs` setup paths (-0.063 ns), the insertion check (3.649 ns), with the open items of 1.3 |
 | 1.4.1 | 1869a8a | `release_19` (f2fdd9b to the read stage, 1869a8a from the clock stage) | SIGNOFF OPEN | the design of 1.4 with the ECO stages changed: far clock loads and late registers in the fix stage, a clock stage for insertion and the typical-corner clock slew, setup mended by useful skew in the mend stages; worst register path +0.007 ns, clock slew 142.65 ps, insertion 3.428 ns; open: only the open items of 1.3 but the typical-corner `dram_dq` rows, which pass |
-| 1.4.2 | f11199e | `release_20` (291036b to the read stage, dcb23da from the clock stage, f11199e's pending list) | SIGNOFF OPEN | an antenna diode at each SRAM input and each gate that an SRAM output drives, the core rings 5 um apart on TopMetal2, and ECO mends for what the diodes' placement moved (a second buf_16 for a clock leaf's far flops, useful skew at clock gates); the strict antenna check and TM2.bR pass on the final GDS; worst register path +0.119 ns, hold +0.032 ns, clock slew 128.75 ps; insertion 3.434 ns; open: the open items of 1.4.1 and the typical-corner `dram_dq` `tool:` rows again (0.363 ns); the project checks pass but the power budget, as before (the power, IR and extra gate-level targets measured in a copy of the run's tree) |
+| 1.4.2 | f11199e | `release_20` (291036b to the read stage, dcb23da from the clock stage, f11199e's pending list) | SIGNOFF OPEN | an antenna diode at each SRAM input and each gate that an SRAM output drives, the core rings 5 um apart on TopMetal2, and ECO mends for what the diodes' placement moved (a second buf_16 for a clock leaf's far flops, useful skew at clock gates); the strict antenna check and TM2.bR pass on the final GDS; worst register path +0.119 ns, hold +0.032 ns, clock slew 128.75 ps; insertion 3.434 ns; open: the open items of 1.4.1 and the typical-corner `dram_dq` `tool:` rows again (0.363 ns); the project checks pass but the power budget, as before |
 
 Git tags are not carried with the repository, so this table is the record
 of each release. A release is the layout and hand-off of its run of record:
